@@ -1,0 +1,23 @@
+module nse_stack_ram (
+    input         clk,
+    input         rd_en,
+    input  [6:0]  rd_addr,
+    output [63:0] rd_data,
+    input         wr_en,
+    input  [6:0]  wr_addr,
+    input  [63:0] wr_data
+);
+
+    fakeregfile_128x64 u_macro (
+        .rclk      (clk),
+        .wclk      (clk),
+        .ren_in    (rd_en),
+        .wen_in    (wr_en),
+        .raddr_in  (rd_addr),
+        .waddr_in  (wr_addr),
+        .wdata_in  (wr_data),
+        .wmask_in  ({64{1'b1}}),
+        .rdata_out (rd_data)
+    );
+
+endmodule
