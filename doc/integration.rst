@@ -1,0 +1,140 @@
+============================
+Tombua-NSE integration notes
+============================
+
+The engine is a flat hard block, placed 64 times on the SPH accelerator. Its
+die is 236.196 × 177.12 um. Queries and tree loads enter on the west edge,
+results leave on the east edge, and the AHB-Lite port, clocks, resets and scan
+sit on the south edge. The block routes on M1 to M7 and leaves M8 and M9 to the
+power grid. The port list, the transfer rules and the registers are given in the
+Tombua-NSE interface description, and the port timing budgets in the Tombua-NSE
+engine specification, section Port timing.
+
+Clocks
+======
+
+``clk_core`` is the chip's LPDDR5X command clock, 900 MHz (7,200 MT/s over
+eight). ``clk_fabric`` is the fabric clock, 500 MHz, and has no phase relation to
+``clk_core``. The block synchronizes everything that crosses between them, so
+the top needs no timing between the two clocks at the block's pins. Both clocks
+enter at the south edge and each has its own tree inside. The insertion delay
+of each tree is part of the block's Liberty view.
+
+In scan shift both clocks come from the tester at 100 MHz on a common edge, with
+``scan_en`` at 1. In functional mode ``scan_en`` must be held at 0.
+
+Both clocks must run while their resets are asserted. ``clk_core`` must run for
+a ``STATUS`` read to complete, because the read waits for a snapshot from the
+core.
+
+Resets
+======
+
+``rst_core_n`` is asynchronous and may be asserted at any time, for at least 4
+``clk_core`` cycles. It is synchronized inside the block. ``rst_fabric_n`` is
+the AHB-Lite ``HRESETn``. The system may assert it at any time and must
+deassert it synchronously to ``clk_fabric``, after at least 1 cycle. It is timed
+as an AHB input and has no synchronizer, so a transfer in the first cycle after
+it is taken.
+
+The two resets are independent and may be asserted alone, together or
+overlapping in any order. At power-up both are asserted with both clocks
+running. Scan shift leaves every register undefined, so both resets are applied
+again before functional use.
+
+After a core reset the engine must be loaded with a complete tree before it
+accepts queries. A load cut by a core reset is sent again from its first beat.
+Queries whose summary had not been transferred before the reset get none, and
+the host discards any neighbor beats it has already received for them. After a
+fabric reset the configuration returns to its defaults, in the fabric at once
+and in the core within two configuration rounds, so a host that uses other
+values writes ``CONFIG`` again.
+
+Streams
+=======
+
+The three streams use the usual valid/ready handshake on ``clk_core``, with a
+transfer in the cycle in which both are 1. The DMA samples ``query_ready`` in the
+same cycle. Every port is registered at the boundary, with no logic between the
+pins and the registers except on ``result_ready`` and the AHB inputs.
+
+The host keeps the tags of the queries in flight distinct, with at most 32 in
+flight. A tree load is requested simply by raising ``load_valid``. The engine
+then drains its running queries before it raises ``load_ready``, so a load
+waits for the slowest query in flight. Holding ``result_ready`` low stalls the
+final walks and, once every context holds a stalled query, the query stream.
+
+Register port
+=============
+
+The register port is an AHB-Lite slave with a 4 KB region (12 address bits),
+with its registers from 0x000 to 0x02C. It takes word transfers, answers every
+transfer with OKAY and inserts wait states only on ``STATUS`` reads. A bus
+timeout, if the fabric has one, must allow the bound that the interface
+description gives for these reads.
+
+To change the configuration, the host writes ``CONFIG`` while no query is in
+flight and then reads ``STATUS``. The read returns once the core uses the new
+value. The same read after a write-one-to-clear to ``STATUS`` returns once the
+clear has reached the core.
+
+M7 reservation
+==============
+
+The top runs memory-controller buses over the engine array on M7 and owns one
+M7 track in three there. The reserved tracks are every third M7 track counted
+from the first one, at x = 0.016 + 0.192·j um from the block's origin. The block
+places no signal or supply wire on them, and its LEF view leaves them free of
+obstructions while the rest of M1 to M7 over the block is obstructed. The top
+places each engine with its origin on a multiple of 0.064 um, so that these
+tracks fall on the top's own M7 tracks, and uses them for its buses.
+
+Power
+=====
+
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M9. The top's
+bumps over the engine are expected on a 50 um square pitch per rail, the two
+rails offset by half a pitch, each with a 16 um pad over the M9 straps. The
+block's static IR drop is held to 2.5% per rail, measured from those pads with
+4 mW for each bank and 2 mW for each stack macro. That is the block's share of
+the chip's drop. The drop of the chip's bumps, package and upper grid adds to it
+and must be budgeted by the top.
+
+Scan and test
+=============
+
+The block has 8 scan chains of lengths within 10%, from ``scan_in[7:0]`` to
+``scan_out[7:0]``. A chain crosses between the clock domains only through a
+lockup latch, so the chains can be shifted with both clocks on one edge. The
+scan ports have a budget of 500 ps each way against ``clk_core``. The SRAM
+macros are not in the chains. Spare cell groups, at least 2% of the instances,
+are spread over the block for metal-only changes.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - The block's layout, merged with the standard cells and macros.
+   * - LEF
+     - The abstract: outline, signal pins by edge, ``VDD`` and ``VSS`` on M9,
+       and obstructions on M1 to M7 except the reserved M7 tracks.
+   * - Liberty
+     - Timing models at the slow, typical and fast corners, with the port
+       timing and the clock insertion delays.
+   * - Netlist
+     - The routed Verilog netlist with the scan chains stitched.
+   * - SPEF
+     - Parasitics of the routed block.
+   * - SDC
+     - The block's constraints for the ``func`` and ``shift`` modes.
+
+Revision B0 is handed over with the same views and the XOR of the A0 and B0 GDS,
+which differs only on metal and via layers. Its pins, outline and LEF are those
+of A0. In B0 the host may select acceptance one cycle after ready, for the
+late-sampling DMA, through bit 22 of ``CONFIG``. The default remains the same-cycle handshake.

@@ -1,0 +1,888 @@
+===============================
+Tombua-NSE engine specification
+===============================
+
+The Tombua-NSE engine (``nse_engine``) finds the neighbors of particles in one
+spatial subdomain of an SPH simulation. It holds the octree of its subdomain, up
+to 1,024 nodes and 1,024 particles, in its own SRAM banks. A query brings a
+particle position and a starting smoothing length ``h0``. The engine walks the
+tree, counts the particles within the smoothing length, adjusts the length until
+the count falls inside a programmable window (64 ± 4 by default), and then
+returns the IDs of the particles inside together with a summary. The
+accelerator carries 64 identical engines.
+
+The block is built flat in ASAP7. Its core clock ``clk_core`` runs at 900 MHz
+and its register port runs on the fabric clock ``clk_fabric`` at 500 MHz, which
+is asynchronous to the core. Four walk lanes do the searching. Each lane
+interleaves eight query contexts around one distance unit, which completes one
+node or particle test per cycle. A typical query takes about 800 tests, so four
+fully used lanes finish one query every 200 cycles.
+
+The ports, beat formats, registers and transfer rules are given in the
+Tombua-NSE interface description.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Query dispatch
+     - ``nse_dispatch``
+     - Owns the query and load streams, picks a free context and writes the
+       query into it.
+   * - Tree loader
+     - ``nse_loader``
+     - Writes each load beat into the bank that its address selects.
+   * - Walk lane (4)
+     - ``nse_lane``
+     - Eight contexts, the issue logic, stack control, the distance unit, the
+       radius controller and the result credits.
+   * - Bank crossbar
+     - ``nse_bank_xbar``
+     - Bank ownership phase, arbitration of node requests to banks that a lane
+       does not own, bank address muxes and the read-data return muxes.
+   * - Node banks (4)
+     - ``nse_bank_ram``
+     - One ``fakeram_256x128`` each, 256 node records per bank.
+   * - Particle banks (4)
+     - ``nse_bank_ram``
+     - One ``fakeram_256x128`` each, 256 particle records per bank.
+   * - Walk stacks (4)
+     - ``nse_stack_ram``
+     - One ``fakeregfile_128x64`` per lane, 16 entries for each of its 8
+       contexts.
+   * - Result merge
+     - ``nse_result_merge``
+     - An 8-beat FIFO per lane, credits back to the lanes, round-robin onto the
+       result stream.
+   * - Register port
+     - ``nse_regport``
+     - AHB-Lite slave on ``clk_fabric`` with the configuration, status and
+       counter registers.
+   * - Crossings
+     - ``nse_config_cdc``, ``nse_snapshot_cdc``
+     - Configuration copy to the core and status snapshot to the fabric.
+   * - Event counters
+     - ``nse_counters``
+     - Eight 32-bit counters in the core domain.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``nse_bank_ram``,
+``nse_stack_ram``, ``nse_clock_gate``, ``nse_sync`` and ``nse_reset_sync``. The
+lane count is the parameter ``NUM_LANES``. The function is specified for four
+lanes, and the values 3 and 5 serve only the trial synthesis.
+
+Records and streams
+===================
+
+A node record holds the node's center (three 16-bit coordinates), its level
+(0 to 15), an 8-bit child mask, the 10-bit address of its first child, and the
+10-bit address and 7-bit count (0 to 127) of its particle bucket. A particle
+record holds the particle's position (three 16-bit coordinates) and its 32-bit
+ID. Both records fit in 87 bits. The bit positions of the records and of the
+query, load and result beats are given in the interface description, section
+Beat formats.
+
+A record address has 10 bits. Bits [1:0] select one of the four banks of the
+record's kind and bits [9:2] select the row of the 256-word bank, so consecutive
+addresses lie in consecutive banks. A bank stores the 87 record bits of a load
+beat and zeros above them, and the crossbar carries only those 87 bits.
+
+The tree's root is node address 0. The children of a node are stored at
+consecutive node addresses from its first child, and their number is the
+population count of its child mask. A node is a leaf when its child mask is
+zero. A leaf's bucket is the run of ``bucket count`` particle records from its
+bucket address. The tree loader writes each record from a self-addressed load
+beat, so the beats of a load may come in any order.
+
+Walk
+====
+
+Geometry
+--------
+
+Coordinates are unsigned 16-bit numbers. A node at level ``l`` has the half-size
+``s = 32768 >> l`` and covers ``[c - s, c + s]`` on each axis around its center
+``c``. The distance of the query point ``p`` to a node is taken per axis as
+``d = max(0, |p - c| - s)``, and ``D = dx² + dy² + dz²`` (34 bits). A particle is
+treated as a node with ``s = 0``. A node overlaps the query sphere, and a
+particle is inside it, when ``D <= h²``. The smoothing length ``h`` is at most
+65535, so ``h²`` fits in 32 bits.
+
+Node steps and buckets
+----------------------
+
+Each context keeps a stack of sibling groups. An entry holds the address of the
+next child to test and the number of children left (1 to 8). A walk starts with
+the single group (0, 1), so its first test is the root.
+
+A node step takes the next node of the top group, reads it from its bank and
+tests it. The group then advances to its next child, or is popped when that node
+was its last. An overlapping internal node pushes the group of its children. An
+overlapping leaf with a non-zero bucket count queues its bucket for streaming. A
+node that does not overlap, and an overlapping leaf with an empty bucket, change
+nothing else. The walk is therefore depth first, and siblings are tested in
+address order.
+
+A context holds one streaming bucket and one queued bucket. When no bucket is
+streaming, the queued one starts. Each particle of the streaming bucket is read
+and tested once. A particle with ``D <= h²`` is counted in a counting walk and
+emitted as a neighbor beat in the final walk.
+
+A walk ends when the stack is empty, no bucket is queued or streaming, and no
+test of the context is in flight. Its count is the number of bucket particles
+found inside.
+
+Test counts
+-----------
+
+Every node read and tested is one node test, and every bucket particle read and
+tested is one particle test. Counting walks and final walks count alike. For a
+walk that ends without an error, the set of tests does not depend on timing
+(their order does), so the reference model gives the exact node and particle
+test counts of every query.
+
+Limits and errors
+-----------------
+
+The stack holds 16 groups per context. A node step that would push a 17th group
+is a stack overflow. A walk may issue at most 2,048 tests. After its 2,048th
+test a context issues no further test in that walk. Once its tests in flight
+have finished, the walk ends normally if it is complete and with the walk-bound
+error if it is not.
+
+On either error the query ends. It gets no further walk and no neighbor beat,
+and its summary has the error flag, the error kind, a count of 0, the ``h`` of
+the failed walk and the restarts made so far. The summary is enqueued once the
+context's tests in flight have finished. Errors can occur only in counting
+walks, because the final walk repeats a walk that has completed.
+
+For a walk that ends in an error, the tests issued depend partly on timing. A
+walk that hits the bound has issued exactly 2,048 tests, but their split between
+node and particle tests varies. A walk that overflows its stack has issued the
+same node tests in every run, but a varying number of particle tests.
+
+Node step pipeline
+==================
+
+A node step runs through eight stages of ``clk_core``. A particle test uses the
+same stages and leaves at stage 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Select a request (see the issue policy below) and register it.
+   * - 1
+     - Request at the banks, arbitration, address into the SRAM.
+   * - 2
+     - SRAM read, return mux, lane read register.
+   * - 3
+     - Per-axis distance outside the box, clamped at zero.
+   * - 4
+     - Squares, first half.
+   * - 5
+     - Squares, second half, and the three-way sum.
+   * - 6
+     - Compare with ``h²``, count, push or pop decision.
+   * - 7
+     - Stack top update, spill to or refill from the stack SRAM, context
+       write-back.
+
+A context has at most one node step in flight. Its next node step may issue in
+cycle 8 after the previous one, once the stack has been updated. The two top
+stack entries are flops and the deeper entries live in the lane's stack SRAM
+(16 entries per context, entry in bits [13:0]), so a pop never waits for the
+SRAM. A spill or refill of the second entry completes before the context's next
+node step. Particle tests have no such recurrence, and a context may have
+several in flight.
+
+The SRAM read of stage 2 takes 218 ps in the macro's typical view, 240 ps with
+its 10% derate, which leaves the return mux and the wire to the lane within the
+1111.1 ps period.
+
+Lane issue policy
+=================
+
+Each lane has one distance unit and issues at most one test per cycle. A 2-bit
+phase counter ``p``, common to all lanes, advances every cycle. In the cycle in
+which its request reaches the banks, lane ``L`` owns node bank ``(p + L) mod 4``
+and particle bank ``(p + L) mod 4``. Each bank thus has exactly one owner in
+every cycle, and each lane owns every bank once in any four consecutive cycles.
+
+Each cycle a lane selects one request, taking the first class that has one:
+
+1. A node step of a ready context whose next node lies in the owned node bank.
+   It is always granted.
+2. A particle of a streaming context's current group that lies in the owned
+   particle bank. It is always granted, because only the owner reads a particle
+   bank.
+3. A node step of a ready context to another node bank. It is granted when that
+   bank's owner does not request it, and otherwise dropped. Several such lanes
+   on one bank are served round-robin.
+
+Within a class a rotating priority over the 8 contexts chooses. A dropped
+request changes nothing in its context, which is ready again two cycles later,
+and counts one bank conflict event (register ``CONFLICTS``).
+
+A context is ready for a node step when its stack is not empty, its previous
+node step has updated the stack, and its queued-bucket slot is empty. A context
+may take node steps while it streams a bucket.
+
+A context streams its bucket in aligned groups of four particle addresses, one
+in each bank, with a 4-bit taken mask. The first and last groups of a bucket may
+hold fewer than four of its particles. A particle is marked taken when it is
+selected, and the group advances once all of its particles are taken. Because
+the owned bank visits all four banks in any four consecutive cycles, a single
+context drains a full group in four cycles. Node steps keep their sibling order
+and are never reordered, so only the choice among the particles of a group is
+free.
+
+Particle requests are never dropped and node requests are dropped only in class
+3, so every grant that a lane misses is a dropped class-3 request. A class-3
+request is dropped when the owner of its bank takes a class-1 node step to that
+bank in the same cycle, or when another lane wins the round-robin. The
+throughput follows in section Throughput.
+
+Radius controller
+=================
+
+Each context runs the radius controller on its query. The configuration gives
+the window ``lo`` and ``hi`` and the restart cap (register ``CONFIG``). The
+controller keeps ``h``, a lower bound ``hl``, an upper bound ``hu``, the flags
+``below`` and ``above``, and the restart count ``r``. A query starts with
+``h = h0`` (``h0 = 0`` is taken as 1), both flags clear and ``r = 0``.
+
+A walk at ``h`` gives the count ``n``. At the end of each counting walk:
+
+* ``lo <= n <= hi``: the count is accepted. A final walk at ``h`` emits the
+  neighbor beats and then the summary with the cap flag clear.
+* ``n < lo``: ``below`` is set and ``hl = h``. The next length ``h'`` is
+  ``(hl + hu) >> 1`` when ``above`` is set and ``min(2h, 65535)`` otherwise.
+* ``n > hi``: ``above`` is set and ``hu = h``. The next length ``h'`` is
+  ``(hl + hu) >> 1`` when ``below`` is set and ``max(h >> 1, 1)`` otherwise.
+
+The controller stops with the cap flag when ``r`` equals the restart cap, when
+``h'`` equals ``h``, or when both flags are set and ``hu - hl <= 1``. The final
+walk then runs at the last walked ``h`` and emits every particle with
+``D <= h²``. Otherwise ``r`` is incremented, ``h`` takes ``h'`` and the walk
+restarts from the root.
+
+The length and both bounds are 16-bit values clamped at 65535 before squaring.
+The first restart doubles or halves ``h``, which is where the plan placed the
+initial bounds ``h0/2`` and ``2·h0``, and bisection starts once the count has
+been seen on both sides.
+
+As an example, a tree of 40 particles queried at its center with
+``h0 = 8192`` walks at 8192, 16384, 32768 and 65535, each with fewer than 60
+particles inside. The next length, ``min(2 · 65535, 65535)``, equals ``h``, so
+the controller stops. The final walk at 65535 emits all 40 particles, and the
+summary has the cap flag, a count of 40, a final ``h`` of 65535 and 3 restarts.
+
+The summary gives the count of the final walk (equal to that of the last
+counting walk), the final ``h`` and ``r``. The configuration in force in the
+core at the end of each counting walk is the one used for that decision.
+
+Results
+=======
+
+Each lane has an 8-beat result FIFO in the result merge and holds one credit per
+free FIFO entry. A lane issues a final-walk particle test only while it holds a
+free credit. The credit returns when the test finds the particle outside, or
+when the particle's neighbor beat leaves the FIFO. The summary is enqueued with
+a credit once the final walk has ended. The FIFO therefore never overflows, and
+back-pressure on the result stream stalls only final walks and summaries while
+counting walks go on.
+
+The result merge serves the lanes round-robin onto the 64-bit result stream, and
+``result_valid`` and ``result_data`` come straight from flops. A query's
+neighbor beats precede its summary beat. Beats of different queries interleave,
+and the order of the neighbor beats within a query is free. A context is free
+again in the cycle after its summary has been enqueued.
+
+Dispatch and loading
+====================
+
+The dispatch owns both input streams through a registered state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - State
+     - Behavior
+     - Next state
+   * - ``LOADING``
+     - ``load_ready`` is 1 and every load beat is written to its bank. No query
+       is accepted.
+     - ``QUERIES`` after the beat with the last-beat bit.
+   * - ``QUERIES``
+     - A query is accepted when a context is free. No load beat is accepted.
+     - ``DRAINING`` once ``load_valid`` is seen high.
+   * - ``DRAINING``
+     - Neither stream is accepted. Running queries complete.
+     - ``LOADING`` once no context is busy and ``query_ready`` has been low for
+       a full cycle.
+
+A core reset puts the dispatch in ``LOADING``. Queries are accepted only after a
+complete tree load and after the first configuration copy since the reset has
+completed. The banks are written only in ``LOADING``, when no context is busy,
+so a walk never sees a partly written tree.
+
+Both ready outputs are flops whose inputs are computed from the next cycle's
+state. ``query_ready`` is 1 when the number of free contexts, after this cycle's
+acceptance and releases, is at least the threshold. The threshold is 1 in A0. It
+is held in a register of kept flops whose inputs are tied, so that B0 can move
+it to 2 in metal. The cycle rules that follow for the two ready outputs are
+given in the interface description, section Changes of stream owner.
+
+An accepted query goes into a free context of the lane with the most free
+contexts, the lowest lane index among equals, and the lowest free context index
+in that lane.
+
+Throughput
+==========
+
+Four lanes at one test per cycle finish a query of 800 tests in 200 cycles. The
+goal of at most 220 cycles per 800 tests needs an issue efficiency (tests per
+lane and cycle) of at least 800 / (4 · 220) = 0.909.
+
+Without ownership, four lanes that each draw one of four banks at random are
+granted with the probability ``1 - (3/4)⁴ = 0.684``, which gives 292 cycles per
+800 tests. Fixed issue slots with rotating ownership fail in another way. With
+8 slots and 4 banks each slot meets the same owned bank forever, and six of a
+lane's eight contexts never own bank 0, which holds the root. The policy above
+avoids both. Class-1 and class-2 requests are always granted, and a lane loses a
+cycle only when none of its 8 contexts has a test for its owned banks and its
+class-3 request is absent or dropped.
+
+The supply of owned-bank tests is large. A streaming context with a full group
+offers one particle in every bank and drains the group in four consecutive
+cycles. A ready context's node bank comes round within three cycles, so each
+context can take a node step every 8 to 11 cycles (9.5 on average), and the 8
+contexts of a lane can supply about 0.84 node steps per cycle between them.
+Cycles are lost mainly where most contexts of a lane descend from the root at
+the same time with no bucket streaming, and at the partial groups at the ends
+of buckets.
+
+The reference model estimates the policy cycle by cycle, with every context
+kept busy with typical queries (``h0`` within 2% of the 64-neighbor radius) on a
+1,024-particle uniform tree with buckets of 16, over 40,000 cycles::
+
+    python3 model/nse_model.py estimate
+
+It gives an issue efficiency of 0.976, or 204.9 cycles per 800 tests, and 627
+dropped requests against 156,203 tests, a bank grant rate of 99.6%. The
+testbench measures the efficiency and the cycles per query in its sustained
+workload run, and the sign-off goal holds the result to 220 cycles per 800
+tests.
+
+Registers
+=========
+
+The register port is a 32-bit AHB-Lite slave on ``clk_fabric`` with 12 address
+bits. The fields of each register and the access rules are given in the
+interface description, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 22 18 28
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4E53_4541
+     - constant
+   * - 0x004
+     - ``CONFIG``
+     - read, write
+     - 0x0030_883C
+     - window and restart cap
+   * - 0x008
+     - ``STATUS``
+     - read, write one to clear
+     - 0x0000_2020 (read after a core reset)
+     - core status word, fresh on every read
+   * - 0x010
+     - ``NODE_TESTS``
+     - read
+     - 0
+     - node tests
+   * - 0x014
+     - ``PARTICLE_TESTS``
+     - read
+     - 0
+     - particle tests
+   * - 0x018
+     - ``QUERIES_DONE``
+     - read
+     - 0
+     - summaries enqueued
+   * - 0x01C
+     - ``RESTARTS``
+     - read
+     - 0
+     - walks restarted by the radius controller
+   * - 0x020
+     - ``CAP_HITS``
+     - read
+     - 0
+     - queries ended with the cap flag
+   * - 0x024
+     - ``ERRORS``
+     - read
+     - 0
+     - queries ended with the error flag
+   * - 0x028
+     - ``CONFLICTS``
+     - read
+     - 0
+     - dropped node requests
+   * - 0x02C
+     - ``LOAD_BEATS``
+     - read
+     - 0
+     - load beats written
+
+The counters live in the core domain. The counter registers in the fabric
+domain hold the values of the last snapshot, which every ``STATUS`` read
+takes.
+
+Configuration word
+------------------
+
+The fabric copies a 32-bit configuration word to the core. Its spare bits are
+carried through the copy with their sources tied to 0 and are kept through
+synthesis for B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Function
+   * - [21:0]
+     - The ``CONFIG`` register (window ``lo``, window ``hi``, restart cap)
+   * - [22]
+     - Spare, 0 (B0: accept a query one cycle after ready)
+   * - [23]
+     - Spare, 0
+   * - [24]
+     - Clear the walk-bound sticky bit
+   * - [25]
+     - Clear the stack-overflow sticky bit
+   * - [26]
+     - Spare, 0 (B0: clear the cap sticky bit)
+   * - [31:27]
+     - Spares, 0
+
+A write of one to ``STATUS`` bit 0 or 1 sets bit 24 or 25 for exactly one
+configuration round, and the core applies the clear once, when it receives that
+word.
+
+The core status word is the ``STATUS`` register. Its spare bits (2, 3 and
+[31:14]) read 0 and are kept for B0.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty, setup and hold
+   * - ``clk_core``
+     - 1111.1 ps (900 MHz)
+     - 10 ns
+     - 33 ps and 8 ps
+   * - ``clk_fabric``
+     - 2.0 ns (500 MHz), asynchronous to ``clk_core``
+     - 10 ns
+     - 60 ps and 8 ps
+
+``clk_core`` is the chip's LPDDR5X command clock (7,200 MT/s over eight). Both
+clocks enter at the south edge. Timing uses 5% derates on cells and nets and
+10% on the SRAM macros, which have a typical view only, so timing figures that
+involve the macros are estimates.
+
+No flop has an asynchronous reset, because the ASAP7 scan flop has none. Every
+reset in the block is synchronous to its clock. Each context's registers, each
+result FIFO and the counters sit behind integrated clock gates
+(``nse_clock_gate``, test enable on ``scan_en``), and the gates are enabled
+while their domain is in reset, so that every gated register sees the reset.
+
+Core reset
+----------
+
+``rst_core_n`` is asynchronous and may be asserted at any time. It passes a
+two-flop synchronizer and one more register that drives the reset tree. The
+core registers are therefore cleared on the fourth rising edge of ``clk_core``
+after ``rst_core_n`` falls (the fifth when the first synchronizer flop resolves
+the fall late), and the core runs again from the fourth or fifth edge after
+``rst_core_n`` rises.
+
+A core reset alone clears the contexts, the pipelines, the result FIFOs (beats
+not yet transferred are lost), the dispatch (to ``LOADING``), the counters, the
+sticky status bits and the core's copy of the configuration (back to the
+defaults and marked as not received). ``query_ready``, ``load_ready`` and
+``result_valid`` are 0 while the core is in reset. The SRAMs keep their
+contents, but a complete tree load is required before the next query, and a
+load cut by the reset must be restarted from its first beat. The register port
+keeps working, the configuration copy delivers the fabric's word within two
+rounds after the reset ends, and a ``STATUS`` read completes with the core's
+reset values.
+
+The minimum assertion is 4 ``clk_core`` cycles. One cycle can be lost when the
+first synchronizer flop resolves the falling edge late, which leaves the
+synchronized reset asserted on at least three rising edges. One edge clears
+every register with a reset, since every pipeline valid bit, context state and
+FIFO pointer has one and the clock gates are open. The two further edges are
+margin. The synchronizers and the core side of both handshakes have no reset and
+need none, because the handshakes recover by their protocol (see Crossings).
+``clk_core`` must run during the reset.
+
+Fabric reset
+------------
+
+``rst_fabric_n`` is the AHB-Lite ``HRESETn``. It is asserted at any time and
+deasserted synchronously to ``clk_fabric`` by the system, so it is timed as an
+AHB input and has no synchronizer. A fabric reset alone clears the AHB slave,
+the fabric's configuration register (back to the defaults) and the counter
+copies. The slave's outputs during the reset and the first transfer after it
+are given in the interface description, section Register port. Queries, loads
+and results go on. The core keeps its copy of the configuration until the next
+round delivers the defaults, which it does within two rounds.
+
+The minimum assertion is 1 ``clk_fabric`` cycle. Every fabric register with a
+reset is cleared on that one edge, and the slave holds no state beyond one data
+phase. The request flops of both handshakes are reset to 0, and the fabric
+starts a new round only once it sees the acknowledge low through its
+synchronizer, so a round cut by the reset is finished by the protocol and no
+half-copied word is used.
+
+Both resets
+-----------
+
+The two resets are independent. Either may be asserted alone, together with the
+other, or overlapping it in any order. After both have ended the core receives
+the fabric's default configuration within two rounds, and queries are accepted
+after a complete load.
+
+Crossings
+---------
+
+Two four-phase handshakes cross between the clocks, each with two-flop
+synchronizers (``nse_sync``) on the request and the acknowledge. Each sends its
+word from a holding register that has no reset and is loaded only while the
+request and the synchronized acknowledge are both low, so the word is stable
+from before the request rises until after the acknowledge has fallen. A reset of
+either side in any cycle of a round therefore cannot deliver a mixed word.
+
+* Configuration copy. The fabric sends its 32-bit configuration word to the
+  core continuously, one round after another. The core's receive synchronizer
+  and acknowledge logic work through a core reset, and the core's copy takes
+  the word of the first round that completes after its reset. A ``CONFIG``
+  write reaches the core within two rounds.
+* Snapshot. A ``STATUS`` read starts a round that takes the core status word and
+  all eight counters in one core cycle and returns them to the fabric, while the
+  read waits. The core's responder works while the core is in reset, so the
+  snapshot then completes with the reset values.
+
+The ordering and the wait of ``STATUS`` reads are given in the interface
+description, section Register port. No other signal crosses between the
+clocks.
+
+Modes and scan
+==============
+
+The block has two modes. In ``func`` both clocks run at their functional
+periods and ``scan_en`` is 0. In ``shift`` both clocks come from the tester at
+100 MHz on a common edge and ``scan_en`` is 1.
+
+Every flop is a scan flop. Eight chains of lengths within 10% run from
+``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location after global
+placement. A chain crosses between the clock domains only through a lockup
+latch. ``scan_out`` is tied low in the RTL and in the synthesized netlist,
+until the chains are stitched in the layout. After a shift both resets must be
+applied before functional use.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The macros take 12,359 um² (8 banks of 16.72 × 84.0 um and 4 stacks of
+8.36 × 33.6 um). The core is sized for 50% utilization counting standard cells
+and macros at the first floorplan, so it is twice the sum of the two areas. The
+outline is a 4:3 landscape rectangle snapped to whole rows (0.27 um) and sites
+(0.054 um), with the north core edge on a 2.16 um step so that the banks' M4
+pins fall on tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - Die
+     - 236.196 × 177.12 um
+   * - Core
+     - 231.876 × 172.8 um (40,068 um²), 2.16 um inside the die
+   * - Standard cells at 50%
+     - 7,675 um², against the 7,500 um² planned
+
+Macros
+------
+
+The eight banks stand along the north edge in four facing pairs, every bank
+flush with the north core edge. Pair ``k`` is node bank ``k`` (instances
+``u_node_bank0`` to ``u_node_bank3``), mirrored so that its pins face east, a
+channel, and particle bank ``k`` (``u_particle_bank0`` to ``u_particle_bank3``)
+with its pins west. The pairs stand back to back, so
+their pinless sides meet, and the row ends at the east core edge. With
+20 um channels the row is 4 · (2 · 16.72 + 20) = 213.76 um long and leaves
+18.1 um at the west for the tree loader. Lane ``k`` lies under pair ``k``, and
+its stack macro (``g_lane[k].u_lane.u_stack``) stands on the south core edge
+below the middle of the pair's channel. Every macro has a 2 um halo. Dispatch
+and the tree loader sit in the west next to their pins, the result merge in the
+east, and the register port, counters and synchronizers in the south beside the
+AHB pins.
+
+Channel width
+-------------
+
+The channel holds the bank-side registers, the arbiters and the hold buffers at
+the SRAM inputs, and its wires leave southward on M5 and M7. The wires that cross
+the south end of one channel are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires
+     - Count
+   * - Read data of the two banks, 87 bits each
+     - 174
+   * - Lane requests (valid, kind, 10-bit address) from four lanes
+     - 48
+   * - Grants back to the lanes
+     - 4
+   * - Loader write port (enable, target, 10-bit address, 87-bit data)
+     - 99
+   * - Phase
+     - 2
+   * - Total
+     - 327
+
+M5 offers one vertical track every 48 nm and M7 one every 64 nm, of which the
+top takes one in three. A channel ``w`` um wide therefore offers
+``w / 0.048 + (2/3) · w / 0.064 = 31.25 · w`` tracks. The 327 wires need 10.5 um
+at full use. A 15 um channel uses 70% of its 469 tracks and a 20 um channel 52%
+of its 625, which leaves room for the power straps, the hold buffers and the
+spare groups. The channels are 20 um. M5 and M7 over the macros, whose
+obstructions stop at M4, give further vertical capacity.
+
+Read-data band
+--------------
+
+Each lane's return mux selects among all eight banks, so every bank's 87 read
+bits run east and west over the lanes in a band on M4 and M6. A vertical cut
+between pairs 1 and 2 crosses all eight banks' read data and the shared request
+and write wires, about 850 wires. M4 and M6 offer 1/0.048 + 1/0.064 = 36.5
+horizontal tracks per um, so the band needs 23 um at full use and about 40 um at
+60%. It lies over the northern part of the 88.8 um between the banks and the
+south core edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 20 30
+
+   * - Ports
+     - Edge and span
+     - Pins
+     - Tracks
+     - Pitch
+   * - ``load_*``
+     - west, beside the banks, 86.2 um
+     - 130
+     - 1,795 on M4
+     - one pin every 0.66 um
+   * - ``query_*``
+     - west, below the banks, 91.0 um
+     - 130
+     - 1,895 on M4
+     - one pin every 0.70 um
+   * - ``result_*``
+     - east, below the banks, 91.0 um
+     - 66
+     - 1,895 on M4
+     - one pin every 1.38 um
+   * - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*``
+     - south, between the two middle stack macros, 43.1 um
+     - 107
+     - 897 on M5
+     - one pin every 0.40 um
+
+The block has 433 signal pins. The densest span, the south one, uses one M5
+track in eight. The load stream enters beside the bank row that it writes and
+the query stream below it beside the lanes. The south pins sit beside the
+register port and the root of the clock tree.
+
+Routing layers
+--------------
+
+The block routes on M1 to M7. The top runs memory-controller buses over
+the engine array on M7 and owns one M7 track in three. Every third M7 track,
+counted from the first track at the block's west edge (x = 0.016 + 0.192·j um
+from the block's origin), is blocked from die edge to die edge by routing
+obstructions and carries no signal or supply wire. M8 and M9 carry the power
+grid.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps (also across the macros' M4
+supply pins), M7 straps off the reserved tracks, and M8 and M9 straps. The
+block's supply pins are its M9 straps. For static IR drop the chip's bumps over
+the engine are taken as each rail on a 50 um square pitch, the two rails offset
+by half a pitch, and are modelled as source points on the M9 straps under each
+bump's 16 um pad. Each node or particle bank draws 4 mW and each stack 2 mW.
+The limit is 2.5% per rail.
+
+Clock tree
+----------
+
+``clk_core`` enters at the south edge and is built as one tree whose leaves
+include the SRAM clock pins. Clock wires use M5 and above. The port registers
+are leaves close to the mean clock arrival, from which the port budgets count.
+``clk_fabric`` drives only the register port and its side of the crossings.
+
+Spare cells
+-----------
+
+Spare groups of mixed gates, tie cells and two scan flops on clock leaves and
+chains make up at least 2% of the instances. They sit on a grid of at most
+30 um pitch over the open standard-cell area, and two or three more are placed
+by query along the center line of each bank channel, which a regular grid
+misses. No logic instance is farther than 25 um from a group. The groups beside
+the register port carry ``clk_fabric`` flops.
+
+Port timing
+===========
+
+Every port beat is registered at the boundary, with input registers right
+behind the pins and output ports driven straight from flops. The budgets count
+from the mean clock arrival at the registers, and minimum delays are 0. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and outputs are loaded with 10 fF, which
+covers a boundary repeater (0.51 fF) and 40 um of wire at 0.17 fF/um (6.9 fF)
+with 2.6 fF to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Time inside
+     - Logic allowed
+   * - ``query_valid``, ``query_data``
+     - core
+     - input 445 ps
+     - 633 ps
+     - none
+   * - ``query_ready``
+     - core
+     - output 500 ps
+     - 578 ps
+     - none
+   * - ``load_valid``, ``load_data``
+     - core
+     - input 500 ps
+     - 578 ps
+     - none
+   * - ``load_ready``
+     - core
+     - output 500 ps
+     - 578 ps
+     - none
+   * - ``result_valid``, ``result_data``
+     - core
+     - output 610 ps
+     - 468 ps
+     - none
+   * - ``result_ready``
+     - core
+     - input 500 ps
+     - 578 ps
+     - result merge pop
+   * - ``scan_in``, ``scan_out``
+     - core
+     - 500 ps each way
+     - 578 ps
+     - none
+   * - ``ahb_*`` inputs, ``rst_fabric_n``
+     - fabric
+     - input 1.0 ns
+     - 940 ps
+     - address-phase decode
+   * - ``ahb_*`` outputs
+     - fabric
+     - output 1.0 ns
+     - 940 ps
+     - none
+
+The time inside is the period less the budget and the setup uncertainty. At the
+slow corner a flop's clock-to-output is about 60 ps and its setup about 15 ps,
+so a registered port keeps about 390 ps or more for its wire and buffers.
+``result_ready`` may feed the result merge's pop logic, and the AHB inputs may
+feed the address-phase decode, because their budgets leave room for it.
+``rst_core_n`` is asynchronous and reaches only the first synchronizer flop,
+within one core period.
+
+Revision B0
+===========
+
+B0 is a metal-only revision that changes two things, each in at most 30 gates
+taken from the spare cells. No instance is added, moved or resized, the clock
+tree stays as it is, and B0 is proven equivalent to its changed RTL.
+
+1. ``query_ready`` drops when fewer than two contexts are free instead of none,
+   by rewiring the tie cells of the threshold register to 2. Configuration bit
+   22, written through ``CONFIG`` bit 22 from a spare fabric flop, selects
+   acceptance one cycle after ready for the next DMA revision, whose samples of
+   ready are a cycle late. The same-cycle handshake stays the default. With the late rule, ``query_ready`` must be low for two full
+   cycles before ``DRAINING`` ends.
+2. A sticky cap bit (status bit 2), set when a query ends with the cap flag and
+   cleared by writing one to ``STATUS`` bit 2, which sets configuration bit 26
+   for one round. The bit lives in the core beside the error sticky bits,
+   because a one-cycle core pulse cannot be caught by a fabric flop.
+
+A0 already carries what B0 needs: the threshold register, the full 32-bit
+configuration and status words with their spare bits kept, the cap event pulse
+that feeds ``CAP_HITS``, and the hold of ``query_ready`` after a core reset until
+the first configuration copy has completed. The last matters because a core
+reset returns bit 22 to its default while the DMA still samples late, and a
+query could otherwise be accepted twice.
