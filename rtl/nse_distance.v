@@ -42,32 +42,43 @@ module nse_distance (
   end
 
   // squares, first half: byte products
-  reg [15:0] high_x;
+  // bit 1 of a square is always zero, so it is not stored
+  wire [15:0] high_square_x = distance_x[15:8] * distance_x[15:8];
+  wire [15:0] low_square_x = distance_x[7:0] * distance_x[7:0];
+  wire [15:0] high_square_y = distance_y[15:8] * distance_y[15:8];
+  wire [15:0] low_square_y = distance_y[7:0] * distance_y[7:0];
+  wire [15:0] high_square_z = distance_z[15:8] * distance_z[15:8];
+  wire [15:0] low_square_z = distance_z[7:0] * distance_z[7:0];
+
+  reg [14:0] high_x;
   reg [15:0] cross_x;
-  reg [15:0] low_x;
-  reg [15:0] high_y;
+  reg [14:0] low_x;
+  reg [14:0] high_y;
   reg [15:0] cross_y;
-  reg [15:0] low_y;
-  reg [15:0] high_z;
+  reg [14:0] low_y;
+  reg [14:0] high_z;
   reg [15:0] cross_z;
-  reg [15:0] low_z;
+  reg [14:0] low_z;
 
   always @(posedge clk) begin
-    high_x <= distance_x[15:8] * distance_x[15:8];
+    high_x <= {high_square_x[15:2], high_square_x[0]};
     cross_x <= distance_x[15:8] * distance_x[7:0];
-    low_x <= distance_x[7:0] * distance_x[7:0];
-    high_y <= distance_y[15:8] * distance_y[15:8];
+    low_x <= {low_square_x[15:2], low_square_x[0]};
+    high_y <= {high_square_y[15:2], high_square_y[0]};
     cross_y <= distance_y[15:8] * distance_y[7:0];
-    low_y <= distance_y[7:0] * distance_y[7:0];
-    high_z <= distance_z[15:8] * distance_z[15:8];
+    low_y <= {low_square_y[15:2], low_square_y[0]};
+    high_z <= {high_square_z[15:2], high_square_z[0]};
     cross_z <= distance_z[15:8] * distance_z[7:0];
-    low_z <= distance_z[7:0] * distance_z[7:0];
+    low_z <= {low_square_z[15:2], low_square_z[0]};
   end
 
   // squares, second half, and three-way sum
-  wire [33:0] square_x = {2'b00, high_x, low_x} + {9'd0, cross_x, 9'd0};
-  wire [33:0] square_y = {2'b00, high_y, low_y} + {9'd0, cross_y, 9'd0};
-  wire [33:0] square_z = {2'b00, high_z, low_z} + {9'd0, cross_z, 9'd0};
+  wire [31:0] byte_squares_x = {high_x[14:1], 1'b0, high_x[0], low_x[14:1], 1'b0, low_x[0]};
+  wire [31:0] byte_squares_y = {high_y[14:1], 1'b0, high_y[0], low_y[14:1], 1'b0, low_y[0]};
+  wire [31:0] byte_squares_z = {high_z[14:1], 1'b0, high_z[0], low_z[14:1], 1'b0, low_z[0]};
+  wire [33:0] square_x = {2'b00, byte_squares_x} + {9'd0, cross_x, 9'd0};
+  wire [33:0] square_y = {2'b00, byte_squares_y} + {9'd0, cross_y, 9'd0};
+  wire [33:0] square_z = {2'b00, byte_squares_z} + {9'd0, cross_z, 9'd0};
 
   reg [33:0] distance_square;
   reg [31:0] radius_square;

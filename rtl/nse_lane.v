@@ -183,6 +183,8 @@ module nse_lane #(
   reg [9:0] selected_node_address;
   reg [7:0] selected_group;
   integer   i;
+  integer   j;
+  integer   k;
 
   always @(*) begin
     selected_node_address = 10'd0;
@@ -324,9 +326,9 @@ module nse_lane #(
   always @(*) begin
     step_index = 4'd0;
     step_entry = 14'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      step_index = step_index | (stack_index[i * 4 +: 4] & {4{step_vector[i]}});
-      step_entry = step_entry | (spill_entry[i * 14 +: 14] & {14{step_vector[i]}});
+    for (j = 0; j < 8; j = j + 1) begin
+      step_index = step_index | (stack_index[j * 4 +: 4] & {4{step_vector[j]}});
+      step_entry = step_entry | (spill_entry[j * 14 +: 14] & {14{step_vector[j]}});
     end
   end
 
@@ -485,12 +487,12 @@ module nse_lane #(
     summary_count = 12'd0;
     summary_restarts = 4'd0;
     neighbor_tag = 16'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      summary_tag = summary_tag | (tag[i * 16 +: 16] & {16{summary_pick[i]}});
-      summary_h = summary_h | (h[i * 16 +: 16] & {16{summary_pick[i]}});
-      summary_count = summary_count | (count[i * 12 +: 12] & {12{summary_pick[i] & ~error_flag[i]}});
-      summary_restarts = summary_restarts | (restarts[i * 4 +: 4] & {4{summary_pick[i]}});
-      neighbor_tag = neighbor_tag | (tag[i * 16 +: 16] & {16{context_7_select[i]}});
+    for (k = 0; k < 8; k = k + 1) begin
+      summary_tag = summary_tag | (tag[k * 16 +: 16] & {16{summary_pick[k]}});
+      summary_h = summary_h | (h[k * 16 +: 16] & {16{summary_pick[k]}});
+      summary_count = summary_count | (count[k * 12 +: 12] & {12{summary_pick[k] & ~error_flag[k]}});
+      summary_restarts = summary_restarts | (restarts[k * 4 +: 4] & {4{summary_pick[k]}});
+      neighbor_tag = neighbor_tag | (tag[k * 16 +: 16] & {16{context_7_select[k]}});
     end
   end
 
@@ -532,7 +534,7 @@ module nse_lane #(
   always @(posedge clk) begin
     if (neighbor)
       res_data_q <= neighbor_beat;
-    else
+    else if (summary_go)
       res_data_q <= summary_beat;
   end
 
