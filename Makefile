@@ -16,5 +16,6 @@ help:
 	@echo "make ci         what continuous integration runs"
 	@echo "make signoff    the whole flow to GDS and the sign-off run"
 
+include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
