@@ -191,6 +191,7 @@ def generate(folder):
                ((30000, 35000, 31000), 20000), ((32768, 32768, 32768), 8192), ((5000, 60000, 5000), 1)]
     writer.queries("corrupt_small40", queries, rnd)
     writer.expect("corrupt_small40", small, queries, default)
+    writer.expect("corrupt_small40_low", small, queries, {"window_lo": 20, "window_hi": 45, "restart_cap": 12})
 
     # configuration changes
     rnd = random.Random(207)
@@ -201,6 +202,7 @@ def generate(folder):
                          ("config_low", {"window_lo": 20, "window_hi": 40, "restart_cap": 12}),
                          ("config_high", {"window_lo": 100, "window_hi": 130, "restart_cap": 4}),
                          ("config_cap0", {"window_lo": 60, "window_hi": 68, "restart_cap": 0}),
+                         ("config_inverted", {"window_lo": 70, "window_hi": 50, "restart_cap": 12}),
                          ("config_default", default)):
         writer.expect(name, uniform, queries, config)
 

@@ -175,7 +175,7 @@ def walk(tree, query, h):
             return result
         address, left = stack.pop()
         if left > 1:
-            stack.append((address + 1, left - 1))
+            stack.append(((address + 1) % NODE_BANK_WORDS, left - 1))
         node = tree.nodes[address] if address < len(tree.nodes) else Node((0, 0, 0), 0)
         result.node_tests += 1
         if node_distance(node, query) > radius2:
