@@ -1,0 +1,219 @@
+module nse_dispatch #(
+    parameter NUM_LANES = 4
+) (
+    input                        clk,
+    input                        rst,
+
+    input                        query_valid,
+    input  [79:0]                query_data,
+    input                        load_valid,
+    input                        load_last,
+    input                        config_received,
+    input  [NUM_LANES*8-1:0]     ctx_done,
+
+    output reg                   query_ready,
+    output reg                   load_ready,
+    output                       load_accept,
+
+    output reg [NUM_LANES-1:0]   ctx_load_valid,
+    output reg [2:0]             ctx_load_index,
+    output reg [79:0]            ctx_load_query,
+
+    output                       tree_loaded,
+    output                       loading,
+    output                       busy,
+    output [5:0]                 free_count
+);
+
+    localparam integer CONTEXTS = NUM_LANES * 8;
+    localparam LANE_BITS = NUM_LANES > 4 ? 3 : 2;
+
+    localparam [1:0] LOADING = 2'd0;
+    localparam [1:0] QUERIES = 2'd1;
+    localparam [1:0] DRAINING = 2'd2;
+
+    reg  [1:0]          state;
+    reg  [1:0]          state_next;
+    reg                 query_ready_seen;
+    reg                 load_ready_seen;
+    reg  [5:0]          free_q;
+    reg  [CONTEXTS-1:0] busy_q;
+    reg  [LANE_BITS-1:0] choice_lane;
+    reg  [2:0]          choice_context;
+
+    // B0 moves the threshold to 2 by rewiring the tie cells on these inputs
+    (* keep *) reg [5:0] threshold;
+
+    always @(posedge clk) begin
+        threshold <= 6'd1;
+    end
+
+    // acceptances of the beats offered in the previous cycle
+    wire query_accept = query_valid & query_ready_seen;
+
+    assign load_accept = load_valid & load_ready_seen;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            query_ready_seen <= 1'b0;
+            load_ready_seen <= 1'b0;
+        end else begin
+            query_ready_seen <= query_ready;
+            load_ready_seen <= load_ready;
+        end
+    end
+
+    // stream owner
+    always @(*) begin
+        state_next = state;
+        case (state)
+            LOADING: begin
+                if (load_accept && load_last)
+                    state_next = QUERIES;
+            end
+            QUERIES: begin
+                // a beat taken in the cycle after the last one opens a new load
+                if (load_accept)
+                    state_next = load_last ? QUERIES : LOADING;
+                else if (load_valid)
+                    state_next = DRAINING;
+            end
+            DRAINING: begin
+                if (!query_ready && !query_ready_seen && busy_q == {CONTEXTS{1'b0}})
+                    state_next = LOADING;
+            end
+            default: state_next = LOADING;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            state <= LOADING;
+        else
+            state <= state_next;
+    end
+
+    // releases and free count
+    reg [5:0] release_count;
+    integer r;
+
+    always @(*) begin
+        release_count = 6'd0;
+        for (r = 0; r < CONTEXTS; r = r + 1)
+            release_count = release_count + {5'd0, ctx_done[r]};
+    end
+
+    wire [5:0] free_next = free_q + release_count - {5'd0, query_accept};
+
+    always @(posedge clk) begin
+        if (rst)
+            free_q <= CONTEXTS[5:0];
+        else
+            free_q <= free_next;
+    end
+
+    // ready flops from the next cycle's state
+    // the beat offered while query_ready is high is counted as taken, since it is
+    // registered at the pins and seen only in the next cycle
+    wire [6:0] free_needed = {1'b0, threshold} + {6'd0, query_ready};
+    wire       free_enough = {1'b0, free_next} >= free_needed;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            query_ready <= 1'b0;
+            load_ready <= 1'b0;
+        end else begin
+            query_ready <= state_next == QUERIES && config_received && !load_ready && free_enough;
+            load_ready <= state_next == LOADING;
+        end
+    end
+
+    // context occupancy
+    wire [CONTEXTS-1:0] chosen;
+    wire [CONTEXTS-1:0] busy_next;
+
+    genvar g;
+    generate
+        for (g = 0; g < CONTEXTS; g = g + 1) begin : g_context
+            localparam integer LANE = g / 8;
+            localparam integer INDEX = g % 8;
+
+            assign chosen[g] = query_accept && choice_lane == LANE[LANE_BITS-1:0] && choice_context == INDEX[2:0];
+        end
+    endgenerate
+
+    assign busy_next = (busy_q | chosen) & ~ctx_done;
+
+    always @(posedge clk) begin
+        if (rst)
+            busy_q <= {CONTEXTS{1'b0}};
+        else
+            busy_q <= busy_next;
+    end
+
+    // next context, in the lane with most free contexts
+    reg [3:0]           lane_free [0:NUM_LANES-1];
+    reg [3:0]           best_free;
+    reg [LANE_BITS-1:0] best_lane;
+    reg [2:0]           best_context;
+    integer l;
+    integer c;
+
+    always @(*) begin
+        for (l = 0; l < NUM_LANES; l = l + 1) begin
+            lane_free[l] = 4'd0;
+            for (c = 0; c < 8; c = c + 1)
+                lane_free[l] = lane_free[l] + {3'd0, ~busy_next[l*8+c]};
+        end
+
+        best_free = lane_free[0];
+        best_lane = {LANE_BITS{1'b0}};
+        for (l = 1; l < NUM_LANES; l = l + 1) begin
+            if (lane_free[l] > best_free) begin
+                best_free = lane_free[l];
+                best_lane = l[LANE_BITS-1:0];
+            end
+        end
+
+        best_context = 3'd0;
+        for (c = 7; c >= 0; c = c - 1) begin
+            if (!busy_next[best_lane*8+c])
+                best_context = c[2:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            choice_lane <= {LANE_BITS{1'b0}};
+            choice_context <= 3'd0;
+        end else begin
+            choice_lane <= best_lane;
+            choice_context <= best_context;
+        end
+    end
+
+    // context write towards the lanes
+    integer k;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ctx_load_valid <= {NUM_LANES{1'b0}};
+        end else begin
+            for (k = 0; k < NUM_LANES; k = k + 1)
+                ctx_load_valid[k] <= query_accept && choice_lane == k[LANE_BITS-1:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (query_accept) begin
+            ctx_load_index <= choice_context;
+            ctx_load_query <= query_data;
+        end
+    end
+
+    assign tree_loaded = state == QUERIES || state == DRAINING;
+    assign loading = state == LOADING;
+    assign busy = busy_q != {CONTEXTS{1'b0}};
+    assign free_count = free_q;
+
+endmodule
