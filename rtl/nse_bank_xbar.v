@@ -65,7 +65,7 @@ module nse_bank_xbar #(
         assign particle_request[l] = bank_hit & req_kind[l];
       end
 
-      // the owner is always granted, others take turns when it is absent
+      // the owner is always granted, and the others take turns when it is absent.
       wire [NUM_LANES-1:0] owner_request = node_request & req_owned;
       wire [NUM_LANES-1:0] other_request = node_request & ~req_owned;
       wire [NUM_LANES-1:0] owner_pick = owner_request & (~owner_request + 1'b1);

@@ -41,8 +41,8 @@ module nse_distance (
     distance_z <= outside_z;
   end
 
-  // squares, first half: byte products
-  // bit 1 of a square is always zero, so it is not stored
+  // byte products
+  // bit 1 of a square is always zero, so it is not stored.
   wire [15:0] high_square_x = distance_x[15:8] * distance_x[15:8];
   wire [15:0] low_square_x = distance_x[7:0] * distance_x[7:0];
   wire [15:0] high_square_y = distance_y[15:8] * distance_y[15:8];

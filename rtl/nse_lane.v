@@ -201,7 +201,7 @@ module nse_lane #(
   assign issue_node = issue_select & {8{~issue_kind}};
   assign issue_particle = issue_select & {8{issue_kind}};
 
-  // stage 0 to 1: request register
+  // request register
   always @(posedge clk) begin
     if (rst)
       req_valid_q <= 1'b0;
@@ -221,7 +221,7 @@ module nse_lane #(
   assign req_addr = req_addr_q;
   assign req_owned = req_owned_q;
 
-  // stage 1: grant or drop
+  // grant or drop
   wire drop = req_valid_q & ~req_grant;
 
   always @(posedge clk) begin
@@ -239,7 +239,7 @@ module nse_lane #(
     context_2 <= context_1;
   end
 
-  // stage 2: read register
+  // read register
   always @(posedge clk) begin
     if (rst)
       valid_3 <= 1'b0;
@@ -256,7 +256,7 @@ module nse_lane #(
     point_z_3 <= query_z[context_2 * 16 +: 16];
   end
 
-  // stage 3: record fields
+  // record fields
   wire [7:0] child_mask = record_3[59:52];
   wire       leaf_3 = (child_mask == 8'd0);
   wire [3:0] child_count = {3'd0, child_mask[0]} + {3'd0, child_mask[1]} + {3'd0, child_mask[2]} +
@@ -280,7 +280,7 @@ module nse_lane #(
     .hit           (hit_7)
   );
 
-  // stages 3 to 7: side band
+  // side band
   always @(posedge clk) begin
     if (rst) begin
       valid_4 <= 1'b0;
@@ -310,7 +310,7 @@ module nse_lane #(
     payload_7 <= payload_6;
   end
 
-  // stage 7: write-back
+  // write-back
   wire [7:0] context_7_select = 8'd1 << context_7;
   wire       final_7 = ((context_7_select & final_walk) != 8'd0);
   wire       neighbor = valid_7 & kind_7 & hit_7 & final_7;

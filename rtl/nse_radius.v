@@ -166,7 +166,7 @@ module nse_radius (
   end
 
   // h * h by shift and add
-  // the multiplier is loaded with the value that h takes on entry to the multiply
+  // the multiplier is loaded with the value that h takes on entry to the multiply.
   wire [15:0] multiplier_start = (state == CHECK) ? candidate : ((h_q == 16'd0) ? 16'd1 : h_q);
 
   always @(posedge clk) begin
