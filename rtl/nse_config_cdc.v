@@ -30,7 +30,6 @@ module nse_config_cdc (
     // holding register is reloaded, so that a core capture of a cut request still
     // sees a stable word
     reg  [7:0] settle;
-    reg        loaded;
     reg  [1:0] clears_waiting;
 
     // no reset, and kept whole since the spare bits carry metal changes
@@ -43,7 +42,7 @@ module nse_config_cdc (
     );
 
     wire settled = settle[7];
-    wire load_hold = settled && !request && !acknowledge_synced && !loaded;
+    wire load_hold = settled && !request && !acknowledge_synced;
     wire round_done = request && acknowledge_synced;
 
     always @(posedge clk_fabric) begin
@@ -55,14 +54,12 @@ module nse_config_cdc (
 
     always @(posedge clk_fabric) begin
         if (rst_fabric) begin
-            loaded <= 1'b0;
             request <= 1'b0;
             clears_waiting <= 2'b00;
         end else begin
-            loaded <= load_hold;
             if (round_done)
                 request <= 1'b0;
-            else if (loaded)
+            else if (load_hold)
                 request <= 1'b1;
             clears_waiting <= (load_hold ? 2'b00 : clears_waiting) | clear_set;
         end
@@ -74,7 +71,7 @@ module nse_config_cdc (
     end
 
     // a clear is pending until the round that carries it has been acknowledged
-    assign clear_pending = clears_waiting != 2'b00 || ((loaded || request) && hold[25:24] != 2'b00);
+    assign clear_pending = clears_waiting != 2'b00 || (request && hold[25:24] != 2'b00);
 
     // core side, running through a core reset
 

@@ -153,6 +153,7 @@ module nse_dispatch #(
 
     // next context, in the lane with most free contexts
     reg [3:0]           lane_free [0:NUM_LANES-1];
+    reg [2:0]           lane_first [0:NUM_LANES-1];
     reg [3:0]           best_free;
     reg [LANE_BITS-1:0] best_lane;
     reg [2:0]           best_context;
@@ -162,23 +163,23 @@ module nse_dispatch #(
     always @(*) begin
         for (l = 0; l < NUM_LANES; l = l + 1) begin
             lane_free[l] = 4'd0;
-            for (c = 0; c < 8; c = c + 1)
+            lane_first[l] = 3'd0;
+            for (c = 7; c >= 0; c = c - 1) begin
                 lane_free[l] = lane_free[l] + {3'd0, ~busy_next[l*8+c]};
+                if (!busy_next[l*8+c])
+                    lane_first[l] = c[2:0];
+            end
         end
 
         best_free = lane_free[0];
         best_lane = {LANE_BITS{1'b0}};
+        best_context = lane_first[0];
         for (l = 1; l < NUM_LANES; l = l + 1) begin
             if (lane_free[l] > best_free) begin
                 best_free = lane_free[l];
                 best_lane = l[LANE_BITS-1:0];
+                best_context = lane_first[l];
             end
-        end
-
-        best_context = 3'd0;
-        for (c = 7; c >= 0; c = c - 1) begin
-            if (!busy_next[best_lane*8+c])
-                best_context = c[2:0];
         end
     end
 

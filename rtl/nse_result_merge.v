@@ -108,9 +108,19 @@ module nse_result_merge #(
         end
     end
 
+    reg [63:0] selected;
+
+    always @(*) begin
+        selected = head[63:0];
+        for (k = 1; k < NUM_LANES; k = k + 1) begin
+            if (select == k[LANE_BITS-1:0])
+                selected = head[k*64 +: 64];
+        end
+    end
+
     always @(posedge clk) begin
         if (take)
-            result_data <= head[select*64 +: 64];
+            result_data <= selected;
     end
 
 endmodule
