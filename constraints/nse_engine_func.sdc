@@ -71,9 +71,10 @@ set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # configuration copy, fabric to core
-# request and acknowledge each enter a two-flop synchronizer; the word is held in the fabric from
-# a fabric clock before the request rises until the acknowledge returns, so each path only needs
-# a bound of one core period, and none needs a hold check
+# request and acknowledge each enter a two-flop synchronizer. The word is loaded with the request
+# and held until the acknowledge returns, and the core takes it two core clocks after the first
+# synchronizer stage, so a bound of one core period on each path leaves a core period to spare,
+# and no path needs a hold check
 set config_request [get_cells u_config_cdc.request*]
 set config_request_sync [get_cells u_config_cdc.u_request_sync.stage1*]
 set config_acknowledge [get_cells u_config_cdc.acknowledge*]
@@ -88,9 +89,9 @@ set_max_delay 1111.1 -ignore_clock_latency -from $config_hold -to $config_word
 set_false_path -hold -from $config_hold -to $config_word
 
 # status and counter snapshot, core to fabric
-# the same handshake in the other direction; the core holds the snapshot from the edge at which
-# the acknowledge rises until the next request, and the fabric copies it after the synchronized
-# acknowledge
+# the same handshake in the other direction. The core loads the snapshot with the acknowledge and
+# holds it until the next request, and the fabric copies it two fabric clocks after the first
+# synchronizer stage
 set snapshot_request [get_cells u_snapshot_cdc.request*]
 set snapshot_request_sync [get_cells u_snapshot_cdc.u_request_sync.stage1*]
 set snapshot_acknowledge [get_cells u_snapshot_cdc.acknowledge*]
