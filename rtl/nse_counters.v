@@ -18,51 +18,47 @@ module nse_counters #(
     output [255:0]         counters
 );
 
-    // event registers, in the order of the register map
-    reg [NUM_LANES-1:0] events [0:6];
-    reg                 load_event;
+    // lane events in the order of the register map
+    wire [NUM_LANES-1:0] events [0:6];
 
-    always @(posedge clk) begin
-        if (rst) begin
-            events[0] <= {NUM_LANES{1'b0}};
-            events[1] <= {NUM_LANES{1'b0}};
-            events[2] <= {NUM_LANES{1'b0}};
-            events[3] <= {NUM_LANES{1'b0}};
-            events[4] <= {NUM_LANES{1'b0}};
-            events[5] <= {NUM_LANES{1'b0}};
-            events[6] <= {NUM_LANES{1'b0}};
-            load_event <= 1'b0;
-        end else begin
-            events[0] <= ev_node_test;
-            events[1] <= ev_particle_test;
-            events[2] <= ev_query_done;
-            events[3] <= ev_restart;
-            events[4] <= ev_cap;
-            events[5] <= ev_error_bound | ev_error_overflow;
-            events[6] <= ev_conflict;
-            load_event <= ev_load_beat;
-        end
-    end
+    assign events[0] = ev_node_test;
+    assign events[1] = ev_particle_test;
+    assign events[2] = ev_query_done;
+    assign events[3] = ev_restart;
+    assign events[4] = ev_cap;
+    assign events[5] = ev_error_bound | ev_error_overflow;
+    assign events[6] = ev_conflict;
 
-    // counters, each behind its own clock gate
+    // event counts per cycle, then counters, each behind its own clock gate
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_counter
             wire       counter_clk;
-            reg [2:0]  increment;
+            reg  [2:0] increment;
             reg [31:0] value;
 
             if (g == 7) begin : g_load
-                always @(*) begin
-                    increment = {2'd0, load_event};
+                always @(posedge clk) begin
+                    if (rst)
+                        increment <= 3'd0;
+                    else
+                        increment <= {2'd0, ev_load_beat};
                 end
             end else begin : g_lanes
-                integer l;
+                reg [2:0] sum;
+                integer   l;
 
                 always @(*) begin
-                    increment = 3'd0;
+                    sum = 3'd0;
                     for (l = 0; l < NUM_LANES; l = l + 1)
-                        increment = increment + {2'd0, events[g][l]};
+                        sum = sum + {2'd0, events[g][l]};
+                end
+
+                always @(posedge clk) begin
+                    if (rst)
+                        increment <= 3'd0;
+                    else
+                        increment <= sum;
                 end
             end
 

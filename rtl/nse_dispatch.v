@@ -129,8 +129,7 @@ module nse_dispatch #(
     end
 
     // context occupancy
-    wire [CONTEXTS-1:0] chosen;
-    wire [CONTEXTS-1:0] busy_next;
+    wire [CONTEXTS-1:0] choice_onehot;
 
     genvar g;
     generate
@@ -138,59 +137,60 @@ module nse_dispatch #(
             localparam integer LANE = g / 8;
             localparam integer INDEX = g % 8;
 
-            assign chosen[g] = query_accept && choice_lane == LANE[LANE_BITS-1:0] && choice_context == INDEX[2:0];
+            assign choice_onehot[g] = choice_lane == LANE[LANE_BITS-1:0] && choice_context == INDEX[2:0];
         end
     endgenerate
 
-    assign busy_next = (busy_q | chosen) & ~ctx_done;
+    wire [CONTEXTS-1:0] busy_kept = busy_q & ~ctx_done;
+    wire [CONTEXTS-1:0] busy_taken = busy_kept | choice_onehot;
 
     always @(posedge clk) begin
         if (rst)
             busy_q <= {CONTEXTS{1'b0}};
+        else if (query_accept)
+            busy_q <= busy_taken;
         else
-            busy_q <= busy_next;
+            busy_q <= busy_kept;
     end
 
-    // next context, in the lane with most free contexts
-    reg [3:0]           lane_free [0:NUM_LANES-1];
-    reg [2:0]           lane_first [0:NUM_LANES-1];
-    reg [3:0]           best_free;
-    reg [LANE_BITS-1:0] best_lane;
-    reg [2:0]           best_context;
-    integer l;
-    integer c;
-
-    always @(*) begin
-        for (l = 0; l < NUM_LANES; l = l + 1) begin
-            lane_free[l] = 4'd0;
-            lane_first[l] = 3'd0;
-            for (c = 7; c >= 0; c = c - 1) begin
-                lane_free[l] = lane_free[l] + {3'd0, ~busy_next[l*8+c]};
-                if (!busy_next[l*8+c])
-                    lane_first[l] = c[2:0];
+    // next context, in the lane with most free contexts, then the lowest lane and context
+    function [LANE_BITS+2:0] next_context;
+        input [CONTEXTS-1:0] occupied;
+        integer   l;
+        integer   c;
+        reg [3:0] lane_free;
+        reg [2:0] lane_first;
+        reg [3:0] best_free;
+        begin
+            best_free = 4'd0;
+            next_context = {(LANE_BITS+3){1'b0}};
+            for (l = 0; l < NUM_LANES; l = l + 1) begin
+                lane_free = 4'd0;
+                lane_first = 3'd0;
+                for (c = 7; c >= 0; c = c - 1) begin
+                    lane_free = lane_free + {3'd0, ~occupied[l*8+c]};
+                    if (!occupied[l*8+c])
+                        lane_first = c[2:0];
+                end
+                if (l == 0 || lane_free > best_free) begin
+                    best_free = lane_free;
+                    next_context = {l[LANE_BITS-1:0], lane_first};
+                end
             end
         end
+    endfunction
 
-        best_free = lane_free[0];
-        best_lane = {LANE_BITS{1'b0}};
-        best_context = lane_first[0];
-        for (l = 1; l < NUM_LANES; l = l + 1) begin
-            if (lane_free[l] > best_free) begin
-                best_free = lane_free[l];
-                best_lane = l[LANE_BITS-1:0];
-                best_context = lane_first[l];
-            end
-        end
-    end
+    // both outcomes of this cycle's acceptance are prepared, so it only selects
+    wire [LANE_BITS+2:0] next_if_kept = next_context(busy_kept);
+    wire [LANE_BITS+2:0] next_if_taken = next_context(busy_taken);
 
     always @(posedge clk) begin
-        if (rst) begin
-            choice_lane <= {LANE_BITS{1'b0}};
-            choice_context <= 3'd0;
-        end else begin
-            choice_lane <= best_lane;
-            choice_context <= best_context;
-        end
+        if (rst)
+            {choice_lane, choice_context} <= {(LANE_BITS+3){1'b0}};
+        else if (query_accept)
+            {choice_lane, choice_context} <= next_if_taken;
+        else
+            {choice_lane, choice_context} <= next_if_kept;
     end
 
     // context write towards the lanes

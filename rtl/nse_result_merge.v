@@ -24,22 +24,20 @@ module nse_result_merge #(
     genvar g;
     generate
         for (g = 0; g < NUM_LANES; g = g + 1) begin : g_fifo
-            reg  [2:0] write_pointer;
-            reg  [2:0] read_pointer;
-            reg  [3:0] count;
+            reg  [3:0]   write_pointer;
+            reg  [3:0]   read_pointer;
             wire [511:0] entries;
 
+            // pointers carry a wrap bit, so pop only selects the next read pointer
             always @(posedge clk) begin
                 if (rst) begin
-                    write_pointer <= 3'd0;
-                    read_pointer <= 3'd0;
-                    count <= 4'd0;
+                    write_pointer <= 4'd0;
+                    read_pointer <= 4'd0;
                 end else begin
                     if (lane_res_valid[g])
-                        write_pointer <= write_pointer + 3'd1;
+                        write_pointer <= write_pointer + 4'd1;
                     if (pop[g])
-                        read_pointer <= read_pointer + 3'd1;
-                    count <= count + {3'd0, lane_res_valid[g]} - {3'd0, pop[g]};
+                        read_pointer <= read_pointer + 4'd1;
                 end
             end
 
@@ -50,7 +48,7 @@ module nse_result_merge #(
 
                 nse_clock_gate u_gate (
                     .clk         (clk),
-                    .enable      (lane_res_valid[g] && write_pointer == e),
+                    .enable      (lane_res_valid[g] && write_pointer[2:0] == e),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
@@ -62,8 +60,8 @@ module nse_result_merge #(
                 assign entries[e*64 +: 64] = data;
             end
 
-            assign not_empty[g] = count != 4'd0;
-            assign head[g*64 +: 64] = entries[read_pointer*64 +: 64];
+            assign not_empty[g] = write_pointer != read_pointer;
+            assign head[g*64 +: 64] = entries[read_pointer[2:0]*64 +: 64];
         end
     endgenerate
 
@@ -86,12 +84,14 @@ module nse_result_merge #(
 
     wire found = not_empty != {NUM_LANES{1'b0}};
 
-    // result_ready reaches the pop enables straight from its pin
-    wire take = found && (!result_valid || result_ready);
+    // result_ready arrives late from its pin, so it only selects between prepared values
+    wire advance = !result_valid || result_ready;
 
     generate
         for (g = 0; g < NUM_LANES; g = g + 1) begin : g_pop
-            assign pop[g] = take && select == g[LANE_BITS-1:0];
+            wire candidate = found && select == g[LANE_BITS-1:0];
+
+            assign pop[g] = advance && candidate;
         end
     endgenerate
 
@@ -101,10 +101,12 @@ module nse_result_merge #(
             lane_res_credit <= {NUM_LANES{1'b0}};
             result_valid <= 1'b0;
         end else begin
-            if (take)
-                last_served <= select;
             lane_res_credit <= pop;
-            result_valid <= take || (result_valid && !result_ready);
+            if (advance) begin
+                result_valid <= found;
+                if (found)
+                    last_served <= select;
+            end
         end
     end
 
@@ -119,7 +121,7 @@ module nse_result_merge #(
     end
 
     always @(posedge clk) begin
-        if (take)
+        if (advance && found)
             result_data <= selected;
     end
 
