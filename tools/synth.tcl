@@ -32,11 +32,13 @@ set_dont_use [list DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers
+# -needed_arms keeps the choices whose selects are unknown after power-up as gates where the
+# cells would otherwise show x that the RTL does not
 # spare configuration and status bits and the query threshold are flops with tied inputs, which
 # are kept so that a metal-only revision can rewire them
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 
 # design
 read_rtl -top nse_engine -parameter NUM_LANES=$lanes {*}$rtl_files
