@@ -1,0 +1,57 @@
+export DESIGN_NAME = nse_engine
+export DESIGN_NICKNAME = nse_engine
+export PLATFORM = asap7
+
+HOOK_DIR := $(dir $(DESIGN_CONFIG))
+
+# netlist and constraints, given by the make include
+export SYNTH_NETLIST_FILES = $(NETLIST_FILE)
+export SDC_FILE = $(CONSTRAINTS_FILE)
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
+                         $(LIB_DIR)/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(HOOK_DIR)parasitics.tcl
+
+# outline
+# the synthesized cells (9,531 um2) and the 12 macros (12,359 um2) fill 50.8%
+# of a 240.462 x 179.28 um core. the die is 4:3 with a margin of 2.16 um for
+# the pins. the core has whole rows (0.27 um) and sites (0.054 um), and its
+# north edge lies on a 2.16 um step, so that the banks' M4 pins fall on tracks.
+export DIE_AREA = 0 0 244.8 183.6
+export CORE_AREA = 2.16 2.16 242.622 181.44
+
+# macros, keep-outs and pins
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# registers are kept, and scan flops replace the plain ones before placement
+export PRE_FLOORPLAN_TCL = $(HOOK_DIR)keep_registers.tcl
+export POST_FLOORPLAN_TCL = $(HOOK_DIR)scan_swap.tcl
+
+# power grid, then the M7 tracks of the top
+export PDN_TCL = $(HOOK_DIR)pdn.tcl
+export POST_PDN_TCL = $(HOOK_DIR)m7_reservation.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)supply_connect.tcl

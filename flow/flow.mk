@@ -1,0 +1,59 @@
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/base
+NETLIST ?= build/synth/nse_engine.v
+CONSTRAINTS ?= constraints/nse_engine_func.sdc
+
+# the platform sets DONT_USE_CELLS outright, so the list is given on the
+# command line. it leaves out the platform's ban on scan flops and clock gates,
+# which repair must be free to size.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+
+FLOW_THREADS ?= 8
+
+FLOW_RUN = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) NETLIST_FILE=$(abspath $(NETLIST)) CONSTRAINTS_FILE=$(abspath $(CONSTRAINTS)) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+
+.PHONY: floorplan place check-floorplan place-image
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+# floorplan, scan flops, macros, taps and power grid
+# the netlist is copied in as if synthesis had run in the flow, and every
+# later stage is cleared, since make is told to leave those copies alone.
+$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk flow/floorplan.tcl \
+		flow/keep_registers.tcl flow/scan_swap.tcl flow/pdn.tcl flow/m7_reservation.tcl flow/parasitics.tcl
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(CONSTRAINTS) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_RUN) floorplan
+	$(FLOW_RUN) $(addsuffix .odb.def,$(FLOORPLAN_STAGES))
+
+# global placement with pins, repair and legalization
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl flow/supply_connect.tcl \
+		flow/place_report.tcl
+	rm -f $(FLOW_RESULTS)/3_*
+	$(FLOW_RUN) place
+	$(FLOW_RUN) $(addsuffix .odb.def,$(PLACE_STAGES))
+	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+# floorplan and scan targets held against the placed layout and the settings
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(FLOW_RESULTS)/3_place.odb.def CHECK_NETLIST=$(NETLIST) \
+		CHECK_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# layout picture for the documents
+place-image: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p doc/images
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(FLOW_RESULTS)/3_place.odb.def IMAGE_FILE=$(FLOW_WORK)/placed_full.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	klayout -b -rd source=$(FLOW_WORK)/placed_full.png -rd target=doc/images/placed.png -rd width=640 \
+		-r flow/image_scale.py

@@ -1,0 +1,9 @@
+import pya
+
+# the full-size picture is over a megabyte, mostly the texture of the cells
+image = pya.QImage(source)
+small = image.scaledToWidth(int(width), pya.Qt.SmoothTransformation)
+small = small.convertToFormat(pya.QImage.Format_Indexed8)
+small.setText("Comment", "Placed layout of nse_engine, made by make place-image from the placed DEF")
+if not small.save(target):
+    raise RuntimeError("cannot write " + target)

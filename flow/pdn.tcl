@@ -1,0 +1,55 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# core grid
+# rails on M1 and M2, then straps on M5 and M6 under an M7, M8 and M9 mesh
+# whose M9 straps are the block's supply pins. VDD and VSS alternate every
+# 2.7 um on M6, M8 and M9, and each M8 strap lies over the M6 strap of its net,
+# so that current from M8 drops straight through M7 to M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.356
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.356
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.5
+
+# m7 straps
+# minimum-width straps on the two free tracks after a reserved one, repeated
+# every 28 reservation periods (5.376 um). wider M7 would reach the reserved
+# tracks. offsets count to the middle of a strap.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_width [$m7 getWidth]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set core_lx [[$block getCoreArea] xMin]
+set index 1
+while { [lindex $m7_tracks $index] - $m7_width / 2 < $core_lx } {
+  incr index 3
+}
+set first_free [lindex $m7_tracks $index]
+set period [expr {[lindex $m7_tracks 3] - [lindex $m7_tracks 0]}]
+add_pdn_stripe -grid core -layer M7 -width [expr {$m7_width / double($dbu)}] \
+  -spacing [expr {($period / 3 - $m7_width) / double($dbu)}] \
+  -pitch [expr {28 * $period / double($dbu)}] \
+  -offset [expr {($first_free - $core_lx) / double($dbu)}]
+
+# vias
+# V6 and V8 cuts keep the spacing of the kit's rules only at these pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macro grids
+# the M5 straps cross the macros' M4 supply pins and drop vias onto them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid macros -layers {M4 M5}
