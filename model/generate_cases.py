@@ -153,12 +153,17 @@ def generate(folder):
     if max(r.restarts for r in results) >= 12 or any(r.error is not None for r in results):
         raise ValueError("workload results depend on a restart cap of 12 to 15")
 
-    # both streams, one query set against two trees
+    # both streams, one query set against two small trees
+    rnd = random.Random(106)
+    stream_a = model.build_tree(model.uniform_points(rnd, 256), BUCKET)
+    writer.tree("stream_a", stream_a, model.load_beats(stream_a, rnd, interleave=True, noise=True))
+    stream_b = model.build_tree(model.uniform_points(rnd, 256), BUCKET)
+    writer.tree("stream_b", stream_b, model.load_beats(stream_b, rnd, interleave=True, noise=True))
     rnd = random.Random(202)
-    queries = typical_queries(uniform, rnd, 48, TYPICAL_ERROR)
+    queries = typical_queries(stream_a, rnd, 64, TYPICAL_ERROR)
     writer.queries("stream", queries, rnd)
-    writer.expect("stream_uniform", uniform, queries, default)
-    writer.expect("stream_clustered", clustered, queries, default)
+    writer.expect("stream_a", stream_a, queries, default)
+    writer.expect("stream_b", stream_b, queries, default)
 
     # radius controller from h0 off by a factor
     for tree_name, tree, seed in (("uniform", uniform, 203), ("clustered", clustered, 204)):
