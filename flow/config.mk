@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(HOOK_DIR)parasitics.tcl
 
 # outline
-# the synthesized cells (9,531 um2) and the 12 macros (12,359 um2) fill 50.8%
+# the synthesized cells (9,477 um2) and the 12 macros (12,359 um2) fill 50.7%
 # of a 240.462 x 179.28 um core. the die is 4:3 with a margin of 2.16 um for
 # the pins. the core has whole rows (0.27 um) and sites (0.054 um), and its
 # north edge lies on a 2.16 um step, so that the banks' M4 pins fall on tracks.

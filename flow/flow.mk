@@ -40,10 +40,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk flow/f
 # global placement with pins, repair and legalization
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl flow/supply_connect.tcl \
 		flow/place_report.tcl
-	rm -f $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_REPORTS)/3_place_*
 	$(FLOW_RUN) place
 	$(FLOW_RUN) $(addsuffix .odb.def,$(PLACE_STAGES))
 	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	test -s $(FLOW_REPORTS)/3_place_worst_paths.txt -a -s $(FLOW_REPORTS)/3_place_congestion.rpt
+	cat $(FLOW_REPORTS)/3_place_worst_paths.txt
 
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
