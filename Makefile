@@ -19,3 +19,24 @@ help:
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
+
+# sign-off command runs, each --only run in a folder of its own
+SIGNOFF_CONFIG := signoff/nse_engine.toml
+SIGNOFF_JOBS ?= 8
+PLACED_DEF := build/flow/results/asap7/nse_engine/base/3_place.odb.def
+
+.PHONY: signoff-function signoff-early ci
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
+
+# continuous integration: function checks, synthesis through global placement,
+# equivalence of the synthesized netlist, constraints on the placed layout and
+# the floorplan targets
+CI_STEPS ?= signoff-function synth equiv place check-floorplan signoff-early
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
