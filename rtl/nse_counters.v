@@ -15,7 +15,8 @@ module nse_counters #(
     input  [NUM_LANES-1:0] ev_conflict,
     input                  ev_load_beat,
 
-    output [255:0]         counters
+    output [255:0]         counters,
+    output                 carry_pending
 );
 
     // lane events in the order of the register map
@@ -29,13 +30,17 @@ module nse_counters #(
     assign events[5] = ev_error_bound | ev_error_overflow;
     assign events[6] = ev_conflict;
 
+    wire [7:0] carries;
+
     // event counts per cycle, then counters, each behind its own clock gate
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_counter
-            wire       counter_clk;
-            reg  [2:0] increment;
-            reg [31:0] value;
+            wire        counter_clk;
+            reg  [2:0]  increment;
+            reg  [15:0] low;
+            reg  [15:0] high;
+            reg         carry;
 
             if (g == 7) begin : g_load
                 always @(posedge clk) begin
@@ -64,20 +69,29 @@ module nse_counters #(
 
             nse_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (rst || increment != 3'd0),
+                .enable      (rst || increment != 3'd0 || carry),
                 .test_enable (scan_en),
                 .gated_clk   (counter_clk)
             );
 
+            // the carry out of the low half reaches the high half a cycle later, so no 32-bit
+            // carry chain sits in one cycle and the value reads short while the carry is pending
             always @(posedge counter_clk) begin
-                if (rst)
-                    value <= 32'd0;
-                else
-                    value <= value + {29'd0, increment};
+                if (rst) begin
+                    low <= 16'd0;
+                    carry <= 1'b0;
+                    high <= 16'd0;
+                end else begin
+                    {carry, low} <= {1'b0, low} + {14'd0, increment};
+                    high <= high + {15'd0, carry};
+                end
             end
 
-            assign counters[g*32 +: 32] = value;
+            assign counters[g*32 +: 32] = {high, low};
+            assign carries[g] = carry;
         end
     endgenerate
+
+    assign carry_pending = carries != 8'd0;
 
 endmodule

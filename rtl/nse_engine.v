@@ -99,6 +99,7 @@ module nse_engine #(
     wire         clear_overflow;
     wire [31:0]  status_word;
     wire [255:0] counters;
+    wire         carry_pending;
 
     nse_regport u_regport (
         .clk            (clk_fabric),
@@ -143,16 +144,17 @@ module nse_engine #(
     );
 
     nse_snapshot_cdc u_snapshot_cdc (
-        .clk_fabric   (clk_fabric),
-        .rst_fabric   (rst_fabric),
-        .start        (snapshot_start),
-        .done         (snapshot_done),
-        .status_copy  (status_copy),
-        .counter_copy (counter_copy),
-        .clk_core     (clk_core),
-        .scan_en      (scan_en),
-        .status_word  (status_word),
-        .counters     (counters)
+        .clk_fabric    (clk_fabric),
+        .rst_fabric    (rst_fabric),
+        .start         (snapshot_start),
+        .done          (snapshot_done),
+        .status_copy   (status_copy),
+        .counter_copy  (counter_copy),
+        .clk_core      (clk_core),
+        .scan_en       (scan_en),
+        .status_word   (status_word),
+        .counters      (counters),
+        .carry_pending (carry_pending)
     );
 
     // dispatch and tree loading
@@ -398,7 +400,8 @@ module nse_engine #(
         .ev_error_overflow (ev_error_overflow),
         .ev_conflict       (ev_conflict),
         .ev_load_beat      (load_write),
-        .counters          (counters)
+        .counters          (counters),
+        .carry_pending     (carry_pending)
     );
 
     nse_status u_status (

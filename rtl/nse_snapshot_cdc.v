@@ -9,7 +9,8 @@ module nse_snapshot_cdc (
     input              clk_core,
     input              scan_en,
     input      [31:0]  status_word,
-    input      [255:0] counters
+    input      [255:0] counters,
+    input              carry_pending
 );
 
     wire request_synced;
@@ -85,15 +86,19 @@ module nse_snapshot_cdc (
         .q   (request_synced)
     );
 
+    // a counter reads short in the cycle its carry is in flight, so the capture waits for a
+    // cycle with none
+    wire capture_core = request_synced && !acknowledge && !carry_pending;
+
     always @(posedge clk_core) begin
-        acknowledge <= request_synced;
+        acknowledge <= capture_core || (request_synced && acknowledge);
     end
 
     wire hold_clk;
 
     nse_clock_gate u_hold_gate (
         .clk         (clk_core),
-        .enable      (request_synced && !acknowledge),
+        .enable      (capture_core),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );
