@@ -5,7 +5,8 @@ module nse_config_cdc (
     input  [8:0] window_hi,
     input  [3:0] restart_cap,
     input  [1:0] clear_set,
-    output       clear_pending,
+    input        word_written,
+    output       write_pending,
 
     input        clk_core,
     input        rst_core,
@@ -31,6 +32,8 @@ module nse_config_cdc (
     // sees a stable word
     reg  [7:0] settle;
     reg  [1:0] clears_waiting;
+    reg        writes_waiting;
+    reg        writes_sent;
 
     // no reset, and kept whole since the spare bits carry metal changes
     (* keep *) reg [31:0] hold;
@@ -70,8 +73,21 @@ module nse_config_cdc (
             hold <= {5'd0, 1'b0, clears_waiting, 2'b00, restart_cap, window_hi, window_lo};
     end
 
-    // a clear is pending until the round that carries it has been acknowledged
-    assign clear_pending = clears_waiting != 2'b00 || (request && hold[25:24] != 2'b00);
+    // a write is pending until a round loaded after it has been acknowledged
+    always @(posedge clk_fabric) begin
+        if (rst_fabric) begin
+            writes_waiting <= 1'b0;
+            writes_sent <= 1'b0;
+        end else begin
+            writes_waiting <= (writes_waiting && !load_hold) || word_written;
+            if (load_hold)
+                writes_sent <= writes_waiting;
+            else if (round_done)
+                writes_sent <= 1'b0;
+        end
+    end
+
+    assign write_pending = writes_waiting || writes_sent;
 
     // core side, running through a core reset
 

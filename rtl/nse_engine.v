@@ -85,7 +85,8 @@ module nse_engine #(
     wire [8:0]   fabric_window_hi;
     wire [3:0]   fabric_restart_cap;
     wire [1:0]   clear_set;
-    wire         clear_pending;
+    wire         word_written;
+    wire         write_pending;
     wire         snapshot_start;
     wire         snapshot_done;
     wire [31:0]  status_copy;
@@ -118,7 +119,8 @@ module nse_engine #(
         .window_hi      (fabric_window_hi),
         .restart_cap    (fabric_restart_cap),
         .clear_set      (clear_set),
-        .clear_pending  (clear_pending),
+        .word_written   (word_written),
+        .write_pending  (write_pending),
         .snapshot_start (snapshot_start),
         .snapshot_done  (snapshot_done),
         .status_copy    (status_copy),
@@ -132,7 +134,8 @@ module nse_engine #(
         .window_hi       (fabric_window_hi),
         .restart_cap     (fabric_restart_cap),
         .clear_set       (clear_set),
-        .clear_pending   (clear_pending),
+        .word_written    (word_written),
+        .write_pending   (write_pending),
         .clk_core        (clk_core),
         .rst_core        (rst_core),
         .cfg_window_lo   (cfg_window_lo),

@@ -21,7 +21,8 @@ module nse_regport (
     output reg [8:0]   window_hi,
     output reg [3:0]   restart_cap,
     output     [1:0]   clear_set,
-    input              clear_pending,
+    output             word_written,
+    input              write_pending,
 
     output             snapshot_start,
     input              snapshot_done,
@@ -36,7 +37,7 @@ module nse_regport (
     localparam [9:0] ADDRESS_STATUS = 10'h002;
 
     localparam [1:0] STATUS_IDLE = 2'd0;
-    localparam [1:0] STATUS_CLEAR = 2'd1;
+    localparam [1:0] STATUS_WRITES = 2'd1;
     localparam [1:0] STATUS_SNAPSHOT = 2'd2;
 
     // address phase
@@ -79,6 +80,7 @@ module nse_regport (
     end
 
     assign clear_set = write_status ? ahb_hwdata[1:0] : 2'b00;
+    assign word_written = write_config || write_status;
 
     // read data, decoded in the address phase
     // a read right behind a configuration write takes the new value from the write data
@@ -101,8 +103,8 @@ module nse_regport (
         endcase
     end
 
-    // status reads wait for earlier clears to reach the core, then take a snapshot
-    assign snapshot_start = status_phase == STATUS_CLEAR && !clear_pending;
+    // status reads wait for earlier writes to reach the core, then take a snapshot
+    assign snapshot_start = status_phase == STATUS_WRITES && !write_pending;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -113,14 +115,14 @@ module nse_regport (
             case (status_phase)
                 STATUS_IDLE: begin
                     if (address_status_read) begin
-                        status_phase <= STATUS_CLEAR;
+                        status_phase <= STATUS_WRITES;
                         ahb_hreadyout <= 1'b0;
                     end else if (address_read) begin
                         ahb_hrdata <= read_value;
                     end
                 end
-                STATUS_CLEAR: begin
-                    if (!clear_pending)
+                STATUS_WRITES: begin
+                    if (!write_pending)
                         status_phase <= STATUS_SNAPSHOT;
                 end
                 STATUS_SNAPSHOT: begin
