@@ -4,10 +4,12 @@ module nse_dispatch #(
     input                        clk,
     input                        rst,
 
+    input                        port_query_valid,
+    input                        port_load_valid,
+    input                        port_load_last,
     input                        query_valid,
     input  [79:0]                query_data,
     input                        load_valid,
-    input                        load_last,
     input                        config_received,
     input  [NUM_LANES*8-1:0]     ctx_done,
 
@@ -48,10 +50,14 @@ module nse_dispatch #(
         threshold <= 6'd1;
     end
 
-    // acceptances of the beats offered in the previous cycle
-    wire query_accept = query_valid & query_ready_seen;
+    // transfers at the ports in this cycle
+    wire query_take = port_query_valid && query_ready;
+    wire last_take = port_load_valid && port_load_last && load_ready;
 
-    assign load_accept = load_valid & load_ready_seen;
+    // the same transfers one cycle later, with their registered beats
+    wire query_accept = query_valid && query_ready_seen;
+
+    assign load_accept = load_valid && load_ready_seen;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -64,22 +70,23 @@ module nse_dispatch #(
     end
 
     // stream owner
+    // a query taken in this cycle or the one before is not yet in busy_q, so draining
+    // also needs query_ready low in both
+    wire drained = !query_ready && !query_ready_seen && busy_q == {CONTEXTS{1'b0}};
+
     always @(*) begin
         state_next = state;
         case (state)
             LOADING: begin
-                if (load_accept && load_last)
+                if (last_take)
                     state_next = QUERIES;
             end
             QUERIES: begin
-                // a beat taken in the cycle after the last one opens a new load
-                if (load_accept)
-                    state_next = load_last ? QUERIES : LOADING;
-                else if (load_valid)
+                if (port_load_valid)
                     state_next = DRAINING;
             end
             DRAINING: begin
-                if (!query_ready && !query_ready_seen && busy_q == {CONTEXTS{1'b0}})
+                if (drained)
                     state_next = LOADING;
             end
             default: state_next = LOADING;
@@ -113,17 +120,18 @@ module nse_dispatch #(
     end
 
     // ready flops from the next cycle's state
-    // the beat offered while query_ready is high is counted as taken, since it is
-    // registered at the pins and seen only in the next cycle
-    wire [6:0] free_needed = {1'b0, threshold} + {6'd0, query_ready};
-    wire       free_enough = {1'b0, free_next} >= free_needed;
+    // both outcomes of this cycle's query transfer are compared in advance, so the port
+    // inputs only select and gate
+    wire enough_if_kept = free_next >= threshold;
+    wire enough_if_taken = free_next > threshold;
+    wire enough_free = query_take ? enough_if_taken : enough_if_kept;
 
     always @(posedge clk) begin
         if (rst) begin
             query_ready <= 1'b0;
             load_ready <= 1'b0;
         end else begin
-            query_ready <= state_next == QUERIES && config_received && !load_ready && free_enough;
+            query_ready <= state == QUERIES && config_received && !port_load_valid && enough_free;
             load_ready <= state_next == LOADING;
         end
     end

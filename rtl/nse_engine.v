@@ -57,7 +57,6 @@ module nse_engine #(
     reg        query_valid_q;
     reg [79:0] query_data_q;
     reg        load_valid_q;
-    reg        load_last_q;
     reg        load_target_q;
     reg [9:0]  load_address_q;
     reg [86:0] load_record_q;
@@ -74,7 +73,6 @@ module nse_engine #(
 
     always @(posedge clk_core) begin
         query_data_q <= query_data[79:0];
-        load_last_q <= load_data[127];
         load_target_q <= load_data[126];
         load_address_q <= load_data[121:112];
         load_record_q <= load_data[86:0];
@@ -172,24 +170,26 @@ module nse_engine #(
     wire [5:0]             free_count;
 
     nse_dispatch #(.NUM_LANES(NUM_LANES)) u_dispatch (
-        .clk             (clk_core),
-        .rst             (rst_core),
-        .query_valid     (query_valid_q),
-        .query_data      (query_data_q),
-        .load_valid      (load_valid_q),
-        .load_last       (load_last_q),
-        .config_received (cfg_received),
-        .ctx_done        (ctx_done),
-        .query_ready     (query_ready),
-        .load_ready      (load_ready),
-        .load_accept     (load_accept),
-        .ctx_load_valid  (ctx_load_valid),
-        .ctx_load_index  (ctx_load_index),
-        .ctx_load_query  (ctx_load_query),
-        .tree_loaded     (tree_loaded),
-        .loading         (loading),
-        .busy            (busy),
-        .free_count      (free_count)
+        .clk              (clk_core),
+        .rst              (rst_core),
+        .port_query_valid (query_valid),
+        .port_load_valid  (load_valid),
+        .port_load_last   (load_data[127]),
+        .query_valid      (query_valid_q),
+        .query_data       (query_data_q),
+        .load_valid       (load_valid_q),
+        .config_received  (cfg_received),
+        .ctx_done         (ctx_done),
+        .query_ready      (query_ready),
+        .load_ready       (load_ready),
+        .load_accept      (load_accept),
+        .ctx_load_valid   (ctx_load_valid),
+        .ctx_load_index   (ctx_load_index),
+        .ctx_load_query   (ctx_load_query),
+        .tree_loaded      (tree_loaded),
+        .loading          (loading),
+        .busy             (busy),
+        .free_count       (free_count)
     );
 
     wire        load_write;
