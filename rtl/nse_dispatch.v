@@ -28,7 +28,6 @@ module nse_dispatch #(
 );
 
     localparam integer CONTEXTS = NUM_LANES * 8;
-    localparam LANE_BITS = NUM_LANES > 4 ? 3 : 2;
 
     localparam [1:0] LOADING = 2'd0;
     localparam [1:0] QUERIES = 2'd1;
@@ -40,8 +39,7 @@ module nse_dispatch #(
     reg                 load_ready_seen;
     reg  [5:0]          free_q;
     reg  [CONTEXTS-1:0] busy_q;
-    reg  [LANE_BITS-1:0] choice_lane;
-    reg  [2:0]          choice_context;
+    reg  [CONTEXTS-1:0] choice;
 
     // B0 moves the threshold to 2 by rewiring the tie cells on these inputs
     (* keep *) reg [5:0] threshold;
@@ -137,20 +135,8 @@ module nse_dispatch #(
     end
 
     // context occupancy
-    wire [CONTEXTS-1:0] choice_onehot;
-
-    genvar g;
-    generate
-        for (g = 0; g < CONTEXTS; g = g + 1) begin : g_context
-            localparam integer LANE = g / 8;
-            localparam integer INDEX = g % 8;
-
-            assign choice_onehot[g] = choice_lane == LANE[LANE_BITS-1:0] && choice_context == INDEX[2:0];
-        end
-    endgenerate
-
     wire [CONTEXTS-1:0] busy_kept = busy_q & ~ctx_done;
-    wire [CONTEXTS-1:0] busy_taken = busy_kept | choice_onehot;
+    wire [CONTEXTS-1:0] busy_taken = busy_kept | choice;
 
     always @(posedge clk) begin
         if (rst)
@@ -162,60 +148,79 @@ module nse_dispatch #(
     end
 
     // next context, in the lane with most free contexts, then the lowest lane and context
-    function [LANE_BITS+2:0] next_context;
+    // lanes are compared pairwise rather than in a chain, and the choice is kept one-hot
+    function [CONTEXTS-1:0] next_choice;
         input [CONTEXTS-1:0] occupied;
-        integer   l;
-        integer   c;
-        reg [3:0] lane_free;
-        reg [2:0] lane_first;
-        reg [3:0] best_free;
+        integer               l;
+        integer               j;
+        integer               c;
+        reg [NUM_LANES*4-1:0] lane_free;
+        reg [CONTEXTS-1:0]    first_free;
+        reg [NUM_LANES-1:0]   wins;
+        reg                   found;
         begin
-            best_free = 4'd0;
-            next_context = {(LANE_BITS+3){1'b0}};
             for (l = 0; l < NUM_LANES; l = l + 1) begin
-                lane_free = 4'd0;
-                lane_first = 3'd0;
-                for (c = 7; c >= 0; c = c - 1) begin
-                    lane_free = lane_free + {3'd0, ~occupied[l*8+c]};
-                    if (!occupied[l*8+c])
-                        lane_first = c[2:0];
-                end
-                if (l == 0 || lane_free > best_free) begin
-                    best_free = lane_free;
-                    next_context = {l[LANE_BITS-1:0], lane_first};
+                lane_free[l*4 +: 4] = 4'd0;
+                found = 1'b0;
+                for (c = 0; c < 8; c = c + 1) begin
+                    lane_free[l*4 +: 4] = lane_free[l*4 +: 4] + {3'd0, ~occupied[l*8+c]};
+                    first_free[l*8+c] = !occupied[l*8+c] && !found;
+                    found = found || !occupied[l*8+c];
                 end
             end
+
+            for (l = 0; l < NUM_LANES; l = l + 1) begin
+                wins[l] = 1'b1;
+                for (j = 0; j < NUM_LANES; j = j + 1) begin
+                    if (j < l && lane_free[j*4 +: 4] >= lane_free[l*4 +: 4])
+                        wins[l] = 1'b0;
+                    if (j > l && lane_free[j*4 +: 4] > lane_free[l*4 +: 4])
+                        wins[l] = 1'b0;
+                end
+            end
+
+            for (c = 0; c < CONTEXTS; c = c + 1)
+                next_choice[c] = wins[c/8] && first_free[c];
         end
     endfunction
 
     // both outcomes of this cycle's acceptance are prepared, so it only selects
-    wire [LANE_BITS+2:0] next_if_kept = next_context(busy_kept);
-    wire [LANE_BITS+2:0] next_if_taken = next_context(busy_taken);
+    wire [CONTEXTS-1:0] next_if_kept = next_choice(busy_kept);
+    wire [CONTEXTS-1:0] next_if_taken = next_choice(busy_taken);
 
     always @(posedge clk) begin
         if (rst)
-            {choice_lane, choice_context} <= {(LANE_BITS+3){1'b0}};
+            choice <= {{(CONTEXTS-1){1'b0}}, 1'b1};
         else if (query_accept)
-            {choice_lane, choice_context} <= next_if_taken;
+            choice <= next_if_taken;
         else
-            {choice_lane, choice_context} <= next_if_kept;
+            choice <= next_if_kept;
     end
 
     // context write towards the lanes
-    integer k;
+    reg [2:0] choice_index;
+    integer   k;
+
+    always @(*) begin
+        choice_index = 3'd0;
+        for (k = 0; k < CONTEXTS; k = k + 1) begin
+            if (choice[k])
+                choice_index = choice_index | k[2:0];
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             ctx_load_valid <= {NUM_LANES{1'b0}};
         end else begin
             for (k = 0; k < NUM_LANES; k = k + 1)
-                ctx_load_valid[k] <= query_accept && choice_lane == k[LANE_BITS-1:0];
+                ctx_load_valid[k] <= query_accept && choice[k*8 +: 8] != 8'd0;
         end
     end
 
     always @(posedge clk) begin
         if (query_accept) begin
-            ctx_load_index <= choice_context;
+            ctx_load_index <= choice_index;
             ctx_load_query <= query_data;
         end
     end
