@@ -4,9 +4,12 @@ export PLATFORM = asap7
 
 HOOK_DIR := $(dir $(DESIGN_CONFIG))
 
-# netlist and constraints, given by the make include
+# netlist and constraints, given by the make include. the constraints keep a
+# name of their own, since the flow clears SDC_FILE after synthesis and the
+# clock tree step reads them again.
 export SYNTH_NETLIST_FILES = $(NETLIST_FILE)
 export SDC_FILE = $(CONSTRAINTS_FILE)
+export CONSTRAINTS_FILE
 
 # libraries
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -46,7 +49,7 @@ export POST_PDN_TCL = $(HOOK_DIR)m7_reservation.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
 # placement
@@ -55,3 +58,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)supply_connect.tcl
+
+# spare groups and scan chains on the first global placement
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)spares_and_scan.tcl
+
+# clock tree
+# timing repair runs in the hook, once the macros are on the tree and the
+# port budgets follow it. hold is repaired at both corners with 10 ps in hand,
+# and the SRAMs' 50 ps hold is in their timing views.
+export PRE_CTS_TCL = $(HOOK_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(HOOK_DIR)cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing and finishing
+# the stack macro has no layout, like the banks
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)global_route_report.tcl
+export POST_FINAL_REPORT_TCL = $(HOOK_DIR)final_checks.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -65,11 +65,45 @@ for { set k 0 } { $k < 4 } { incr k } {
 
 # stack macros
 # each lane's stack stands upright on the south core edge below the middle of
-# its pair's channel, where the lane's logic gathers.
-set stack_width [[[dict get $stacks 0] getMaster] getWidth]
+# its pair's channel, where the lane's logic gathers. its pins are squares of
+# 24 nm on the west edge, 24 nm short of the ends of its M4 supply pins. where
+# an M5 track crosses a pin, the router drops a via onto the pin and widens
+# the M4 under it into the supply pins, so each stack is moved by a few nm
+# until no M5 track crosses its pins and they are reached on M4 from the west.
+set stack_master [[dict get $stacks 0] getMaster]
+set stack_width [$stack_master getWidth]
+foreach mterm [$stack_master getMTerms] {
+  if { [$mterm getSigType] eq "SIGNAL" } {
+    set pin_box [$mterm getBBox]
+    break
+  }
+}
+set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_grid 0]
+set m5_pitch [expr {[lindex $m5_grid 1] - $m5_origin}]
+set via_reach 6
+set pin_low [expr {[$pin_box xMin] - $via_reach}]
+set pin_high [expr {[$pin_box xMax] + $via_reach}]
+proc track_crosses { low high origin pitch } {
+  set first [expr {$origin + int(ceil(double($low - $origin) / $pitch)) * $pitch}]
+  return [expr {$first <= $high}]
+}
+
 for { set k 0 } { $k < 4 } { incr k } {
   set channel_middle [expr {$row_x + $k * $pair_width + $bank_width + $channel / 2}]
-  set x [expr {$channel_middle - $stack_width / 2}]
+  set wanted [expr {$channel_middle - $stack_width / 2}]
+  set x {}
+  for { set shift 0 } { $shift < $m5_pitch && $x eq {} } { incr shift } {
+    foreach candidate [list [expr {$wanted - $shift}] [expr {$wanted + $shift}]] {
+      if { $x eq {} && ![track_crosses [expr {$candidate + $pin_low}] [expr {$candidate + $pin_high}] \
+                          $m5_origin $m5_pitch] } {
+        set x $candidate
+      }
+    }
+  }
+  if { $x eq {} } {
+    error "floorplan: every place near [expr {$wanted / double($dbu)}] um puts an M5 track over stack $k's pins"
+  }
   place_macro -macro_name [[dict get $stacks $k] getName] -exact \
     -location [list [expr {$x / double($dbu)}] [expr {$core_ly / double($dbu)}]] -orientation R0
 }

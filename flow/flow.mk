@@ -18,8 +18,10 @@ FLOW_RUN = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLO
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+CTS_STAGES := 4_1_cts 4_cts
+ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell 5_route
 
-.PHONY: floorplan place check-floorplan place-image
+.PHONY: floorplan place cts global-route route gds check-floorplan place-image route-image
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -37,15 +39,54 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk flow/f
 	$(FLOW_RUN) floorplan
 	$(FLOW_RUN) $(addsuffix .odb.def,$(FLOORPLAN_STAGES))
 
-# global placement with pins, repair and legalization
+# global placement with pins, spare groups, scan chains, repair and
+# legalization
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl flow/supply_connect.tcl \
-		flow/place_report.tcl
-	rm -f $(FLOW_RESULTS)/3_* $(FLOW_REPORTS)/3_place_*
+		flow/place_report.tcl flow/spares_and_scan.tcl flow/spare_cells.tcl flow/scan_chains.tcl
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_REPORTS)/3_* $(FLOW_RESULTS)/scan_chains.txt
 	$(FLOW_RUN) place
 	$(FLOW_RUN) $(addsuffix .odb.def,$(PLACE_STAGES))
 	$(FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	test -s $(FLOW_REPORTS)/3_place_worst_paths.txt -a -s $(FLOW_REPORTS)/3_place_congestion.rpt
 	cat $(FLOW_REPORTS)/3_place_worst_paths.txt
+
+# clock trees, with the macros on the register tree, then timing repair
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/timing_report.tcl
+	rm -f $(FLOW_RESULTS)/[456]_* $(FLOW_REPORTS)/[456]_*
+	$(FLOW_RUN) cts
+	$(FLOW_RUN) $(addsuffix .odb.def,$(CTS_STAGES))
+	test -s $(FLOW_REPORTS)/4_cts_tree.rpt
+	sed -n '/before repair/,/^Clock/p;/after the tree, repair/,/^Clock/p' $(FLOW_REPORTS)/4_cts_tree.rpt
+
+# global routing, with repair on its parasitics. it stops on any overflow, so
+# detailed routing starts only from a clean global route.
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_report.tcl flow/timing_report.tcl
+	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_REPORTS)/[56]_*
+	$(FLOW_RUN) do-5_1_grt
+	$(FLOW_RUN) 5_1_grt.odb.def
+	test -s $(FLOW_REPORTS)/5_1_grt_timing.rpt
+	sed -n '1,/^tns/p' $(FLOW_REPORTS)/5_1_grt_timing.rpt
+
+# detailed routing, filler cells, and the final database and DEF
+route: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb flow/final_checks.tcl
+	rm -f $(FLOW_RESULTS)/5_[23]_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
+	$(FLOW_RUN) route
+	$(FLOW_RUN) $(addsuffix .odb.def,$(filter-out 5_1_grt,$(ROUTE_STAGES)))
+	$(FLOW_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(FLOW_REPORTS)/6_final_checks.rpt
+	cat $(FLOW_REPORTS)/6_final_checks.rpt
+
+# layout for sign-off
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_RUN) do-gds
 
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
@@ -58,4 +99,15 @@ place-image: $(FLOW_RESULTS)/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(FLOW_RESULTS)/3_place.odb.def IMAGE_FILE=$(FLOW_WORK)/placed_full.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	klayout -b -rd source=$(FLOW_WORK)/placed_full.png -rd target=doc/images/placed.png -rd width=640 \
-		-r flow/image_scale.py
+		-rd 'comment=Placed layout of nse_engine, made by make place-image from the placed DEF' -r flow/image_scale.py
+
+route-image: $(FLOW_RESULTS)/6_final.def
+	mkdir -p doc/images
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed_full.png \
+		IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	klayout -b -rd source=$(FLOW_WORK)/routed_full.png -rd target=doc/images/routed.png -rd width=640 \
+		-rd 'comment=Routed layout of nse_engine, made by make route-image from the final DEF' -r flow/image_scale.py
+
+# one step of the stock flow by its own target name, such as do-6_report
+flow-step-%:
+	$(FLOW_RUN) $*

@@ -7,11 +7,13 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
 read_def $::env(IMAGE_DEF)
 
-# macros, cells and pins, without the supply grid
+# macros, cells and the layers asked for, without the supply grid
+set options [list {Layers/* false}]
+foreach layer [expr {[info exists ::env(IMAGE_LAYERS)] ? $::env(IMAGE_LAYERS) : {M4 M5}}] {
+  lappend options [list Layers/$layer true]
+}
 save_image -resolution 0.25 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M4 true} \
-  -display_option {Layers/M5 true} \
+  {*}[concat {*}[lmap option $options {list -display_option $option}]] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -4,6 +4,6 @@ import pya
 image = pya.QImage(source)
 small = image.scaledToWidth(int(width), pya.Qt.SmoothTransformation)
 small = small.convertToFormat(pya.QImage.Format_Indexed8)
-small.setText("Comment", "Placed layout of nse_engine, made by make place-image from the placed DEF")
+small.setText("Comment", comment)
 if not small.save(target):
     raise RuntimeError("cannot write " + target)

@@ -3,3 +3,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform gives M8 and M9 no resistance, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# clock wires run on M5 and above, whose resistance is well under the
+# platform's estimate for clock nets
+set_wire_rc -clock -layer M5

@@ -403,7 +403,8 @@ result m7_signals [expr {$routed == 0}] \
 
 # scan flops
 # scan enables reach the port scan_en through buffers and an even number of
-# inverters. scan inputs are either still tied low or stitched into chains.
+# inverters. scan inputs are stitched into chains, which pass lockup latches
+# where they change clock.
 proc source_of { iterm } {
   set inverted 0
   set net [$iterm getNet]
@@ -424,6 +425,8 @@ proc source_of { iterm } {
     set master_name [[$inst getMaster] getName]
     if { [regexp {^(BUF|HB\dx)} $master_name] } {
       set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^DLL} $master_name] } {
+      set net [[$inst findITerm D] getNet]
     } elseif { [regexp {^INV} $master_name] } {
       set net [[$inst findITerm A] getNet]
       set inverted [expr {!$inverted}]
@@ -475,26 +478,21 @@ foreach inst $scan_flops {
 result scan_enable [expr {$bad_enables == 0}] "$bad_enables scan enables not driven by scan_en"
 
 # chains
-set stitching [expr {[llength [lsearch -all -glob [dict values $settings] *stitch*]] > 0}]
-if { $tied == [llength $scan_flops] && !$stitching } {
-  result scan_inputs 1 "all $tied scan inputs tied low; the flow stitches no chains yet"
-} else {
-  set lengths {}
-  foreach start $chain_starts {
-    set length 1
-    set flop $start
-    while { [dict exists $next_flop $flop] && $length <= [llength $scan_flops] } {
-      set flop [dict get $next_flop $flop]
-      incr length
-    }
-    lappend lengths $length
+set lengths {}
+foreach start $chain_starts {
+  set length 1
+  set flop $start
+  while { [dict exists $next_flop $flop] && $length <= [llength $scan_flops] } {
+    set flop [dict get $next_flop $flop]
+    incr length
   }
-  set lengths [lsort -integer $lengths]
-  set total [expr [join [concat 0 $lengths] +]]
-  set balanced [expr {[llength $lengths] == 8 && [lindex $lengths end] <= 1.1 * [lindex $lengths 0]}]
-  result scan_chains [expr {$balanced && $total == [llength $scan_flops] && $other_inputs == 0 && $tied == 0}] \
-    "[llength $lengths] chains of $lengths flops, $total of [llength $scan_flops] flops, $tied tied, $other_inputs other"
+  lappend lengths $length
 }
+set lengths [lsort -integer $lengths]
+set total [expr [join [concat 0 $lengths] +]]
+set balanced [expr {[llength $lengths] == 8 && [lindex $lengths end] <= 1.1 * [lindex $lengths 0]}]
+result scan_chains [expr {$balanced && $total == [llength $scan_flops] && $other_inputs == 0 && $tied == 0}] \
+  "[llength $lengths] chains of $lengths flops, $total of [llength $scan_flops] flops, $tied tied, $other_inputs other"
 
 puts "floorplan check: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
