@@ -104,3 +104,14 @@ set_max_delay 1111.1 -ignore_clock_latency -from $snapshot_acknowledge -to $snap
 set_false_path -hold -from $snapshot_acknowledge -to $snapshot_acknowledge_sync
 set_max_delay 1111.1 -ignore_clock_latency -from $snapshot_hold -to $snapshot_copy
 set_false_path -hold -from $snapshot_hold -to $snapshot_copy
+
+# scan lockup latches
+# a lockup latch exists only where a stitched chain changes clock. It is clocked by the flop ahead
+# of it, so the path from it to the next flop crosses to the other clock. In functional mode that
+# path is a scan path that scan_en blocks, so it gets the crossings' bound and no hold check. The
+# latches are added after global placement, so the constraint applies only once they exist.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_max_delay 1111.1 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}

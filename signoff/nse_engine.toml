@@ -97,6 +97,11 @@ from = ["u_snapshot_cdc.hold"]
 reason = "status and counters held in the core and copied by the fabric only through a clock gate that the synchronized acknowledge opens"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain passes between clk_core and clk_fabric flops"
+
+[[allow]]
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "every transfer gets an OKAY response"
