@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+
+# the constraints are read again, since they name the scan lockup latches,
+# which stitching added after the floorplan
+read_sdc $::env(CONSTRAINTS_FILE)
 estimate_parasitics -placement
 
 set report [open $::env(REPORTS_DIR)/3_place_worst_paths.txt w]

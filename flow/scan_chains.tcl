@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set chain_count 8
-set column_width [expr {10 * $dbu}]
+set tile_size [expr {30 * $dbu}]
+set column_width [expr {5 * $dbu}]
 set latch_master NULL
 foreach inst [$block getInsts] {
   if { [regexp {^TIELO\w*_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> suffix] } {
@@ -67,24 +68,80 @@ if { [llength $core_flops] < 2 * $chain_count } {
   error "scan chains: [llength $core_flops] clk_core flops cannot start and end $chain_count chains"
 }
 
-# order by location
-# flops are taken column by column, up one column and down the next.
-proc serpentine { insts core column_width } {
+# order by location and clock branch
+# neighbours on a chain that hang on different clock gates see the skew
+# between the gated branches, and nearly every such link needed hold
+# buffers. so the die is cut into tiles, taken column by column, up one
+# column and down the next; within a tile the flops of one clock gate (or of
+# none) follow each other, and within such a group they are taken in narrow
+# columns in the same way.
+proc clock_gate { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc serpentine { insts origin column_width upward } {
   set keyed {}
   foreach inst $insts {
     lassign [center $inst] x y
-    set column [expr {($x - [$core xMin]) / $column_width}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    set column [expr {($x - $origin) / $column_width}]
+    lappend keyed [list $column [expr {($column % 2 == 0) == $upward ? $y : -$y}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc location_order { insts core tile_size column_width } {
+  set tiles [dict create]
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set tile_x [expr {($x - [$core xMin]) / $tile_size}]
+    set tile_y [expr {($y - [$core yMin]) / $tile_size}]
+    set upward [expr {$tile_x % 2 == 0}]
+    set key [list $tile_x [expr {$upward ? $tile_y : -$tile_y}]]
+    dict lappend tiles $key [list [clock_gate [$inst findITerm CLK]] $inst]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $tiles]]] {
+    set upward [expr {[lindex $key 0] % 2 == 0}]
+    set groups [dict create]
+    foreach entry [dict get $tiles $key] {
+      dict lappend groups [lindex $entry 0] [lindex $entry 1]
+    }
+    set by_middle {}
+    dict for {gate members} $groups {
+      set sum 0.0
+      foreach inst $members {
+        set sum [expr {$sum + [lindex [center $inst] 1]}]
+      }
+      set middle [expr {$sum / [llength $members]}]
+      lappend by_middle [list [expr {$upward ? $middle : -$middle}] $members]
+    }
+    set tile_origin [expr {[$core xMin] + [lindex $key 0] * $tile_size}]
+    foreach entry [lsort -real -index 0 $by_middle] {
+      lappend ordered {*}[serpentine [lindex $entry 1] $tile_origin $column_width $upward]
+    }
   }
   return $ordered
 }
 
-set core_order [serpentine $core_flops $core $column_width]
-set fabric_order [serpentine $fabric_flops $core $column_width]
+set core_order [location_order $core_flops $core $tile_size $column_width]
+set fabric_order [location_order $fabric_flops $core $tile_size $column_width]
 
 # clk_fabric block
 # the clk_fabric flops form one run inside a single chain, entered and left
