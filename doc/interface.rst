@@ -378,17 +378,27 @@ reset.
 Query stream
 ------------
 
-``query_ready`` is 1 only while all of these hold:
+``query_ready`` is 1 in a cycle only when all of these hold:
 
-* A tree load has ended with its last beat, and no later load has started.
+* A tree load has ended with its last beat in an earlier cycle, and
+  ``load_valid`` has not been 1 since, the previous cycle included.
 * The first configuration copy since the last core reset has completed.
-* At least one of the 32 contexts is free after the cycle's acceptance and
-  releases.
+* At least one of the 32 contexts is free, counting every query transferred up
+  to the previous cycle as holding a context and every context released by the
+  previous cycle as free. The count is given in the specification, section
+  Dispatch and loading.
+
+With one context free and ``query_valid`` held at 1, a query is transferred and
+``query_ready`` is 0 in the next cycle, unless a context is released in the
+cycle of the transfer. No query is transferred without a free context.
 
 Every transferred query gets exactly one summary beat, unless a core reset
-takes effect before that beat is transferred. At most 32 queries are in flight.
-The host keeps the tags of the queries in flight distinct, since the tag is the
-only link between a query and its results.
+takes effect before that beat is transferred. A context is freed once its
+summary has entered its lane's result FIFO, so more queries than contexts can
+be waiting for their summaries. At most 65 queries are without a transferred
+summary: 32 in the contexts, 32 summaries in the four 8-beat result FIFOs and
+one in the output register. The host keeps the tags of these queries distinct,
+since the tag is the only link between a query and its results.
 
 Load stream
 -----------
@@ -408,17 +418,29 @@ walk-bound or stack-overflow error.
 Changes of stream owner
 -----------------------
 
-* While queries are being accepted, a high ``load_valid`` starts a drain.
-  ``query_ready`` is 0 from the second cycle after the first cycle in which
-  ``load_valid`` is high, and stays 0 until the load has ended. A query
-  transferred before that runs on the tree that was loaded before.
-* ``load_ready`` rises only once no context holds a query and ``query_ready``
-  has been 0 for at least one full cycle. Beats of earlier queries may still be
+Cycles are counted by the rising edge of ``clk_core`` that ends them, and a beat
+is transferred in the cycle at whose end its valid and ready are both 1.
+
+* While queries are being accepted, the first cycle ``t`` in which
+  ``load_valid`` is 1 starts a drain. A query can still be transferred in cycle
+  ``t``. ``query_ready`` is 0 from cycle ``t+1`` until the load has ended, and
+  every query transferred up to cycle ``t`` runs on the tree loaded before.
+* During a drain, ``load_ready`` is 1 from cycle ``u+1`` for the first cycle
+  ``u`` in which no context holds a query and ``query_ready`` is 0 in cycles
+  ``u-1`` and ``u``. A query counts as
+  held from the second cycle after its transfer up to the cycle in which its
+  summary is written into the result FIFO. Beats of earlier queries may still be
   waiting in the result FIFOs and leave after the load has begun.
-* ``load_ready`` is 0 from the second cycle after the cycle that transferred the
-  last beat. A beat transferred in the cycle right after the last beat starts a
-  new load.
+* When the last beat of a load is transferred in cycle ``e``, ``load_ready`` is
+  0 from cycle ``e+1``. ``query_ready`` can be 1 from cycle ``e+2``, if
+  ``load_valid`` is 0 in cycle ``e+1``.
+* A beat offered in cycle ``e+1`` is not transferred then. It starts a drain
+  with no query accepted, ``load_ready`` is 1 again from cycle ``e+3``, and the
+  beat is transferred as the first beat of a new load.
 * ``query_ready`` and ``load_ready`` are never 1 in the same or adjacent cycles.
+  At least two cycles with both at 0 lie between the last cycle of
+  ``query_ready`` and the first of ``load_ready``, and at least one between the
+  last cycle of ``load_ready`` and the first of ``query_ready``.
 
 Result stream
 -------------
@@ -447,10 +469,20 @@ handled on its own. The register is chosen by ``ahb_haddr[11:2]``, and
 * Only a ``STATUS`` read inserts wait states. It completes within 64
   ``clk_fabric`` cycles while ``clk_core`` runs.
 * A ``STATUS`` read returns a snapshot taken after every earlier ``CONFIG`` or
-  ``STATUS`` write has reached the core.
+  ``STATUS`` write has reached the core. This holds for a ``STATUS`` write of
+  any data, 0 included. A write whose configuration round completes while the
+  core is in reset is applied by the first round after the reset instead, which
+  completes before any query is accepted and sets ``CONFIG_RECEIVED``.
+* A ``CONFIG`` read whose address phase is the data phase of a ``CONFIG`` write
+  returns the written value.
 * ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 from the first rising edge at
   which ``rst_fabric_n`` is sampled low until the reset ends. A transfer whose
   address phase is sampled in the first cycle after the reset is taken.
+* A fabric reset abandons a ``STATUS`` read in progress. ``ahb_hrdata`` is 0
+  from the reset, no snapshot is copied, and the counter registers read 0 until
+  the next ``STATUS`` read. A clear written to ``STATUS`` that has not yet left
+  in a configuration round is lost, and one that has left may still be applied.
+  The host writes such a clear again after the reset.
 
 Registers
 =========
@@ -497,15 +529,19 @@ Registers
    * - [31:22]
      -
      - 0
-     - Read 0, writes ignored
+     - Read 0, writes ignored in A0. In B0 bit 22 is ``LATE_ACCEPT``, read and
+       write, reset 0 by a fabric reset, read back as written (see the
+       specification, section Revision B0).
 
-A read returns the fabric's register at once. The core uses a new value from
-the first configuration round that carries it, at the end of each counting
-walk. A query in flight during a change can therefore be decided partly by the
-old and partly by the new value. Results match the reference model when the
-configuration changes only while no query is in flight, followed by a
-``STATUS`` read. A window with ``WINDOW_LO`` above ``WINDOW_HI`` accepts no
-count, so every query then ends with the cap flag.
+A read returns the fabric's register at once. The core receives a new value in
+the first configuration round that carries it and uses it in each decision of
+the radius controller after that, a few cycles after each counting walk ends
+(see the specification, section Radius controller). A query in flight during a
+change can therefore be decided partly by the old and partly by the new value.
+Results match the reference model when the configuration changes only while no
+query is in flight, followed by a ``STATUS`` read. A window with ``WINDOW_LO``
+above ``WINDOW_HI`` accepts no count, so every query then ends with the cap
+flag or an error.
 
 ``STATUS`` (0x008), read, write one to clear
 --------------------------------------------
@@ -538,7 +574,8 @@ in all.
      -
      - read
      - 0
-     - Read 0, writes ignored (bit 2 is the cap sticky bit in B0)
+     - Read 0, writes ignored in A0. In B0 bit 2 is ``CAP``, read and W1C,
+       sticky, set when a query ends with the cap flag.
    * - [4]
      - ``TREE_LOADED``
      - read
@@ -573,6 +610,11 @@ in all.
 Writing 1 to bit 0 or 1 clears that sticky bit in the core, and writing 0 leaves
 it. The clear is applied once, when the configuration word that carries it
 reaches the core.
+
+``BUSY`` and ``FREE_CONTEXTS`` count a query from the second core cycle after
+its transfer, so a query still in the input register when the snapshot is
+taken is not yet counted. A context counts as free again from the cycle after
+the one in which its summary is written into the result FIFO.
 
 Counters (0x010 to 0x02C), read only
 ------------------------------------
@@ -615,7 +657,9 @@ and a fabric reset clears the registers that hold their last values.
 
 For queries that end without an error, ``NODE_TESTS`` and ``PARTICLE_TESTS``
 equal the reference model's totals once the engine is idle. ``CONFLICTS``
-depends on timing.
+depends on timing. The counters trail their events by two core cycles, so a
+snapshot taken while the engine runs leaves the events of its last two cycles
+to the next one.
 
 Where requests meet
 ===================
@@ -627,9 +671,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - A load beat and a running walk
-     - They never meet. Banks are written only while no context holds a
-       query, and a query runs wholly on the tree whose last beat was
-       transferred last before the query itself.
+     - They never meet. Load beats are taken only while no context holds a
+       query, each is written within two cycles of its transfer, and a query
+       transferred after the last beat reads the banks only after that. A
+       query runs wholly on the tree whose last beat was transferred last
+       before the query itself.
    * - Two load beats to one address
      - The later beat's record is kept.
    * - Two lanes on one bank in one cycle
@@ -639,16 +685,19 @@ Where requests meet
        counts do not depend on it, only timing does.
    * - A query and a load in the same or adjacent cycles
      - The rules under Changes of stream owner decide. A query transferred
-       before ``query_ready`` falls runs on the old tree, and a query waiting
-       behind the load runs on the new one once the load's last beat has been
-       transferred.
+       up to the first cycle in which ``load_valid`` is 1 runs on the old tree,
+       and a query waiting behind the load runs on the new one once the load's
+       last beat has been transferred.
    * - A write-one-to-clear and a new event on the same sticky bit
      - An event in the core cycle that applies the clear, or after it, leaves
        the bit set. An event before it is cleared. A ``STATUS`` read after the
        write shows the bit clear unless such a later event occurred.
    * - A ``STATUS`` write followed by a ``STATUS`` read
-     - The read waits until the clear has reached the core and then takes its
-       snapshot.
+     - The read waits until the write, whatever its data, has reached the core
+       and then takes its snapshot.
+   * - A ``CONFIG`` write followed by a ``CONFIG`` read
+     - The read returns the written value, also when its address phase is the
+       write's data phase.
    * - A counter read while the core is in reset
      - A counter register returns its value from the last snapshot. A
        ``STATUS`` read during the reset completes, returns 0x0000_2020 and sets
@@ -662,11 +711,17 @@ Where requests meet
    * - A ``CONFIG`` write and a configuration round in progress
      - The core receives either the old or the new word whole, never a mix. The
        new word arrives within two rounds.
+   * - A ``CONFIG`` write and a core reset
+     - A round that completes while the core is in reset is acknowledged but
+       not applied. The core takes the fabric's word in the first round after
+       the reset, before any query is accepted.
    * - A reset of either domain during a configuration round or a snapshot
      - No mixed word is used. A fabric reset abandons a ``STATUS`` read in
-       progress. The core's configuration returns to the defaults with a core
-       reset, and to the fabric's word within two rounds after it. After a
-       fabric reset the defaults reach the core within two rounds.
+       progress and may lose a clear not yet sent (see Register port). After a
+       fabric reset neither handshake starts a round until its acknowledge has
+       been low for 8 fabric cycles, and the defaults reach the core within two
+       rounds. The core's configuration returns to the defaults with a core
+       reset, and to the fabric's word within two rounds after it.
    * - A core reset and stream traffic
      - Beats transferred before the reset takes effect are lost with the rest
        of the core's state. A query whose summary was not transferred gets

@@ -72,9 +72,19 @@ Units
      - Eight 32-bit counters in the core domain.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``nse_bank_ram``,
-``nse_stack_ram``, ``nse_clock_gate``, ``nse_sync`` and ``nse_reset_sync``. The
-lane count is the parameter ``NUM_LANES``. The function is specified for four
-lanes, and the values 3 and 5 serve only the trial synthesis.
+``nse_stack_ram``, ``nse_clock_gate``, ``nse_sync`` and ``nse_reset_sync``.
+
+The lane count is the parameter ``NUM_LANES``. The function and the throughput
+are specified for four lanes only, and only four lanes meet both. With five,
+lane 4 owns the same banks as lane 0 in every cycle, so two requests that are
+always granted can reach one single-port bank. With three, at most three tests
+issue per cycle, so 800 tests take at least 267 cycles against the goal of 220.
+The values 3 and 5 serve only the trial synthesis.
+
+Synthesis of the RTL at commit 3a5355e with four lanes gives 66,709 cells,
+including the 12 macros, of which 15,118 are registers. This measured count
+replaces the planned size of about 50,000 instances (Tombua-NSE design review,
+item R5).
 
 Records and streams
 ===================
@@ -150,10 +160,17 @@ Limits and errors
 -----------------
 
 The stack holds 16 groups per context. A node step that would push a 17th group
-is a stack overflow. A walk may issue at most 2,048 tests. After its 2,048th
-test a context issues no further test in that walk. Once its tests in flight
-have finished, the walk ends normally if it is complete and with the walk-bound
-error if it is not.
+is a stack overflow. The tested node's group is advanced or popped before the
+push is judged, so the last child of a group at depth 16 pushes its children in
+place of that group without an overflow.
+
+A walk may make at most 2,048 tests. The bound counts granted tests, because a
+context counts a test when it is selected and takes it back when the request
+is dropped. After its 2,048th test a context selects no further test in that
+walk. Once its tests in flight have finished, the walk ends normally if it is
+complete and with the walk-bound error if it is not. A walk that would both
+overflow its stack and pass 2,048 tests may end with either error, depending on
+the order in which its tests issue.
 
 On either error the query ends. It gets no further walk and no neighbor beat,
 and its summary has the error flag, the error kind, a count of 0, the ``h`` of
@@ -254,11 +271,12 @@ throughput follows in section Throughput.
 Radius controller
 =================
 
-Each context runs the radius controller on its query. The configuration gives
-the window ``lo`` and ``hi`` and the restart cap (register ``CONFIG``). The
-controller keeps ``h``, a lower bound ``hl``, an upper bound ``hu``, the flags
-``below`` and ``above``, and the restart count ``r``. A query starts with
-``h = h0`` (``h0 = 0`` is taken as 1), both flags clear and ``r = 0``.
+Each lane has one radius controller, which serves its eight contexts one at a
+time. The configuration gives the window ``lo`` and ``hi`` and the restart cap
+(register ``CONFIG``). For each context the controller keeps ``h``, a lower
+bound ``hl``, an upper bound ``hu``, the flags ``below`` and ``above``, and the
+restart count ``r``. A query starts with ``h = h0`` (``h0 = 0`` is taken as 1),
+both flags clear and ``r = 0``.
 
 A walk at ``h`` gives the count ``n``. At the end of each counting walk:
 
@@ -268,6 +286,10 @@ A walk at ``h`` gives the count ``n``. At the end of each counting walk:
   ``(hl + hu) >> 1`` when ``above`` is set and ``min(2h, 65535)`` otherwise.
 * ``n > hi``: ``above`` is set and ``hu = h``. The next length ``h'`` is
   ``(hl + hu) >> 1`` when ``below`` is set and ``max(h >> 1, 1)`` otherwise.
+
+The test ``n < lo`` is made before ``n > hi``, in the RTL and in the reference
+model. With an inverted window (``lo > hi``) no count is accepted, every count
+below ``lo`` is taken as below, and every other count as above.
 
 The controller stops with the cap flag when ``r`` equals the restart cap, when
 ``h'`` equals ``h``, or when both flags are set and ``hu - hl <= 1``. The final
@@ -286,9 +308,24 @@ particles inside. The next length, ``min(2 · 65535, 65535)``, equals ``h``, so
 the controller stops. The final walk at 65535 emits all 40 particles, and the
 summary has the cap flag, a count of 40, a final ``h`` of 65535 and 3 restarts.
 
+The cap flag thus marks every query that ends without a count in the window,
+not only those whose ``r`` has reached the cap. When ``h'`` equals ``h`` or the
+bounds have met, no further restart can bring the count into the window,
+because each further walk would repeat a walk already made (at ``h``, or at the
+lower bound ``hl``), and the query would go on restarting until ``r`` reached
+the cap. The summary's restart count shows which stop was taken.
+
 The summary gives the count of the final walk (equal to that of the last
-counting walk), the final ``h`` and ``r``. The configuration in force in the
-core at the end of each counting walk is the one used for that decision.
+counting walk), the final ``h`` and ``r``.
+
+The controller takes a waiting context, lowest index first, in the cycle after
+its walk has ended or its query has been written. It reads the window in the
+next cycle and the restart cap in the cycle after that, so a configuration
+change takes effect in every decision whose context the controller takes after
+the core has received it. The controller is busy with a context for 3 cycles
+when the count is accepted, 4 when it stops, 20 for a restart, which includes a
+16-cycle multiply for ``h²``, and 19 at the start of a query. A context whose
+walk ends while the controller serves other contexts of its lane waits for it.
 
 Results
 =======
@@ -296,16 +333,22 @@ Results
 Each lane has an 8-beat result FIFO in the result merge and holds one credit per
 free FIFO entry. A lane issues a final-walk particle test only while it holds a
 free credit. The credit returns when the test finds the particle outside, or
-when the particle's neighbor beat leaves the FIFO. The summary is enqueued with
-a credit once the final walk has ended. The FIFO therefore never overflows, and
-back-pressure on the result stream stalls only final walks and summaries while
-counting walks go on.
+when the particle's neighbor beat leaves the FIFO. The FIFO therefore never
+overflows, and back-pressure on the result stream stalls only final walks and
+summaries while counting walks go on.
+
+A summary is requested once its walk has ended and none of its tests is in
+flight. While a summary of the lane waits, no final-walk particle test issues,
+and the summary takes a credit in the first cycle that has a free credit and no
+neighbor beat being written. With the result stream flowing, a summary thus
+waits only for the neighbor beats of tests already in flight and for a FIFO
+entry to drain. Under back-pressure it waits as long as the FIFO is full.
+Several waiting summaries of one lane are taken lowest context first.
 
 The result merge serves the lanes round-robin onto the 64-bit result stream, and
 ``result_valid`` and ``result_data`` come straight from flops. A query's
 neighbor beats precede its summary beat. Beats of different queries interleave,
-and the order of the neighbor beats within a query is free. A context is free
-again in the cycle after its summary has been enqueued.
+and the order of the neighbor beats within a query is free.
 
 Dispatch and loading
 ====================
@@ -322,30 +365,60 @@ The dispatch owns both input streams through a registered state.
    * - ``LOADING``
      - ``load_ready`` is 1 and every load beat is written to its bank. No query
        is accepted.
-     - ``QUERIES`` after the beat with the last-beat bit.
+     - ``QUERIES`` after the cycle that transfers the beat with the last-beat
+       bit.
    * - ``QUERIES``
      - A query is accepted when a context is free. No load beat is accepted.
-     - ``DRAINING`` once ``load_valid`` is seen high.
+     - ``DRAINING`` after the first cycle in which ``load_valid`` is 1.
    * - ``DRAINING``
      - Neither stream is accepted. Running queries complete.
-     - ``LOADING`` once no context is busy and ``query_ready`` has been low for
-       a full cycle.
+     - ``LOADING`` after a cycle in which no context is busy and
+       ``query_ready`` is 0 and was 0 in the cycle before.
 
 A core reset puts the dispatch in ``LOADING``. Queries are accepted only after a
 complete tree load and after the first configuration copy since the reset has
-completed. The banks are written only in ``LOADING``, when no context is busy,
-so a walk never sees a partly written tree.
+completed. A load beat passes the input register and the loader's register and
+is written to its bank at the end of the second cycle after its transfer. A
+query transferred after the last beat waits at least 20 cycles for its first
+``h²`` before it issues a test, and loads start only with no context busy, so a
+walk never sees a partly written tree.
 
-Both ready outputs are flops whose inputs are computed from the next cycle's
-state. ``query_ready`` is 1 when the number of free contexts, after this cycle's
-acceptance and releases, is at least the threshold. The threshold is 1 in A0. It
-is held in a register of kept flops whose inputs are tied, so that B0 can move
-it to 2 in metal. The cycle rules that follow for the two ready outputs are
-given in the interface description, section Changes of stream owner.
+Both ready outputs are flops. Their next state is formed from the dispatch state
+and from the port inputs ``query_valid``, ``load_valid`` and the last-beat bit
+(``load_data[127]``) of the same cycle, taken at the pins, while the beats
+themselves pass the input registers. Both outcomes of the cycle's query transfer
+are compared in advance, so that ``query_valid`` only selects between them.
+
+Let ``F(n)`` be the dispatch's count of free contexts in cycle ``n``, ``R(n)``
+the number of contexts released in cycle ``n``, and ``A(n)`` 1 when a query is
+transferred in cycle ``n`` and 0 otherwise. Then::
+
+    F(n+1) = F(n) + R(n) - A(n-1)
+
+and ``query_ready`` is 1 in cycle ``n+1`` when the state is ``QUERIES`` in cycle
+``n``, the first configuration copy since the core reset has completed,
+``load_valid`` is 0 in cycle ``n``, and::
+
+    F(n+1) - A(n) >= T
+
+``T`` is the threshold, 1 in A0. It is held in a register of kept flops whose
+inputs are tied, so that B0 can move it to 2 in metal. Every query transferred
+up to cycle ``n`` therefore holds a context when ``query_ready`` for cycle
+``n+1`` is decided, and no query can be transferred without a free context.
+``load_ready`` is 1 in cycle ``n+1`` when the state after cycle ``n`` is
+``LOADING``. The cycle rules that follow at the ports are given in the interface
+description, section Changes of stream owner.
+
+A query transferred in cycle ``n`` sits in the input register in cycle
+``n+1``. Its context counts as busy, and ``F`` as one lower, from cycle ``n+2``,
+and the lane writes the query into the context at the end of cycle ``n+2``. A
+context whose summary the lane takes in cycle ``s`` is released in cycle
+``s+1`` and counted free from cycle ``s+2``.
 
 An accepted query goes into a free context of the lane with the most free
 contexts, the lowest lane index among equals, and the lowest free context index
-in that lane.
+in that lane. The choice is made one cycle ahead, so releases of the cycle in
+which the query is written are not yet counted in it.
 
 Throughput
 ==========
@@ -378,11 +451,20 @@ kept busy with typical queries (``h0`` within 2% of the 64-neighbor radius) on a
 
     python3 model/nse_model.py estimate
 
-It gives an issue efficiency of 0.976, or 204.9 cycles per 800 tests, and 627
-dropped requests against 156,203 tests, a bank grant rate of 99.6%. The
-testbench measures the efficiency and the cycles per query in its sustained
-workload run, and the sign-off goal holds the result to 220 cycles per 800
-tests.
+It gives an issue efficiency of 0.976, or 204.9 cycles per 800 tests, with 627
+requests dropped in 156,203 tests. Only class-3 requests can be dropped, and the
+estimate does not count them apart from the others, so it gives no grant rate
+for that class.
+
+The testbench measures the rate on the RTL in its workload run, over the window
+from the 32nd to the 112th summary of 128 typical queries, with the test count
+taken from the counters. Run in the simulator at commit 933eded, it gave an
+issue efficiency of 0.966 and 180.2 cycles per query for 696.3 tests per query,
+which is 207.1 cycles per 800 tests against the goal of 220. Over the whole run
+the queries need 812.0 tests each by the reference model. The window holds fewer
+tests per summary, because it starts with every context busy and ends with at
+most 16 queries left. The sign-off goal holds the measured rate to 220 cycles
+per 800 tests.
 
 Registers
 =========
@@ -548,7 +630,9 @@ contents, but a complete tree load is required before the next query, and a
 load cut by the reset must be restarted from its first beat. The register port
 keeps working, the configuration copy delivers the fabric's word within two
 rounds after the reset ends, and a ``STATUS`` read completes with the core's
-reset values.
+reset values. A configuration round that completes while the core is in reset
+is acknowledged but not applied, so a ``CONFIG`` write whose round falls in the
+reset reaches the core in the next round, before any query is accepted.
 
 The minimum assertion is 4 ``clk_core`` cycles. One cycle can be lost when the
 first synchronizer flop resolves the falling edge late, which leaves the
@@ -573,10 +657,10 @@ round delivers the defaults, which it does within two rounds.
 
 The minimum assertion is 1 ``clk_fabric`` cycle. Every fabric register with a
 reset is cleared on that one edge, and the slave holds no state beyond one data
-phase. The request flops of both handshakes are reset to 0, and the fabric
-starts a new round only once it sees the acknowledge low through its
-synchronizer, so a round cut by the reset is finished by the protocol and no
-half-copied word is used.
+phase. The request flops of both handshakes are reset to 0. Neither handshake
+starts a new round until its synchronized acknowledge has been low for 8 fabric
+cycles (see Crossings), so a round cut by the reset is finished by the core's
+side of the protocol and no half-copied word is used.
 
 Both resets
 -----------
@@ -590,21 +674,51 @@ Crossings
 ---------
 
 Two four-phase handshakes cross between the clocks, each with two-flop
-synchronizers (``nse_sync``) on the request and the acknowledge. Each sends its
-word from a holding register that has no reset and is loaded only while the
-request and the synchronized acknowledge are both low, so the word is stable
-from before the request rises until after the acknowledge has fallen. A reset of
-either side in any cycle of a round therefore cannot deliver a mixed word.
+synchronizers (``nse_sync``) on the request and the acknowledge. The fabric
+raises the request and the core answers with the acknowledge. Each word is sent
+from a holding register that has no reset, and the receiving side takes it only
+on the synchronized handshake.
 
 * Configuration copy. The fabric sends its 32-bit configuration word to the
-  core continuously, one round after another. The core's receive synchronizer
-  and acknowledge logic work through a core reset, and the core's copy takes
-  the word of the first round that completes after its reset. A ``CONFIG``
-  write reaches the core within two rounds.
+  core continuously, one round after another. The holding register is loaded,
+  and the request raised, only while the request and the synchronized
+  acknowledge are both low, so the word is stable from before the request rises
+  until after the acknowledge has fallen. The core takes the word in the cycle
+  in which it first sees the synchronized request. Its receive synchronizer and
+  acknowledge logic work through a core reset, and its copy takes the word of
+  the first round that completes after its reset. A ``CONFIG`` write reaches the
+  core within two rounds.
 * Snapshot. A ``STATUS`` read starts a round that takes the core status word and
   all eight counters in one core cycle and returns them to the fabric, while the
-  read waits. The core's responder works while the core is in reset, so the
-  snapshot then completes with the reset values.
+  read waits. The core loads the holding register in the cycle in which it sees
+  the synchronized request and has not yet acknowledged, so the word is stable
+  from before the acknowledge rises until the next request. The fabric copies it
+  when it sees the synchronized acknowledge. The core's responder works while
+  the core is in reset, so the snapshot then completes with the reset values.
+
+Each event counter is built of two 16-bit halves with a registered carry
+between them, so that no 32-bit carry chain lies in one cycle. A counter reads
+65,536 short in the cycle in which its carry is in flight, so the snapshot is
+taken in a cycle in which no counter has one. Events reach their counter two
+core cycles after they occur.
+
+A ``STATUS`` read starts its snapshot only once every earlier ``CONFIG`` or
+``STATUS`` write has reached the core, that is, once a configuration round
+loaded after the write has been acknowledged. This holds for a ``STATUS`` write
+of any data, 0 included.
+
+The core side of both handshakes has no reset, so after a fabric reset it may
+still answer a request that the reset cut off. It sees the request within three
+core cycles and acknowledges in the next cycle (the snapshot one cycle later
+while a counter carry is in flight), and the fabric sees the acknowledge within
+three fabric cycles, about 12 ns after the request rose. Both handshakes
+therefore raise no request after a fabric reset, and the configuration copy does
+not reload its holding register, until the synchronized acknowledge has been low
+for 8 consecutive fabric cycles (16 ns). Without this wait a request raised
+right after a one-cycle reset could be answered by the acknowledge of the cut
+round, the fabric would copy the snapshot while the core loads it, and every
+later round would be one behind. With it, a reset of either side in any cycle of
+a round cannot deliver a mixed word.
 
 The ordering and the wait of ``STATUS`` reads are given in the interface
 description, section Register port. No other signal crosses between the
@@ -624,6 +738,12 @@ latch. ``scan_out`` is tied low in the RTL and in the synthesized netlist,
 until the chains are stitched in the layout. After a shift both resets must be
 applied before functional use.
 
+Equivalence with the RTL is proven in functional mode, with ``scan_en`` held at
+0. ``scan_in`` and ``scan_out`` are left out of the comparison of the layout's
+netlist, because the chains rewire them after synthesis. The chains are traced
+in the final netlist by the layout flow's final checks and compared with the
+list of stitched flops.
+
 Floorplan and clocking
 ======================
 
@@ -631,11 +751,14 @@ Outline
 -------
 
 The macros take 12,359 um² (8 banks of 16.72 × 84.0 um and 4 stacks of
-8.36 × 33.6 um). The core is sized for 50% utilization counting standard cells
-and macros at the first floorplan, so it is twice the sum of the two areas. The
-outline is a 4:3 landscape rectangle snapped to whole rows (0.27 um) and sites
-(0.054 um), with the north core edge on a 2.16 um step so that the banks' M4
-pins fall on tracks.
+8.36 × 33.6 um). The core was sized from a synthesized netlist whose standard
+cells took 9,477 um², so that cells and macros fill 50.7% of it, close to the
+starting utilization of 50%. The die is a 4:3 landscape rectangle with a margin
+of about 2.16 um around the core for the pins. The core has whole rows (0.27 um)
+and sites (0.054 um), and its north edge lies on a 2.16 um step, so that the
+banks' M4 pins fall on tracks. The die is 1,275 periods of the reserved M7
+tracks (0.192 um) wide, so that the reservation continues unbroken from one
+engine to the next in an abutted row (see Routing layers).
 
 .. list-table::
    :header-rows: 1
@@ -644,11 +767,12 @@ pins fall on tracks.
    * - Item
      - Size
    * - Die
-     - 236.196 × 177.12 um
+     - 244.80 × 183.60 um
    * - Core
-     - 231.876 × 172.8 um (40,068 um²), 2.16 um inside the die
-   * - Standard cells at 50%
-     - 7,675 um², against the 7,500 um² planned
+     - 240.462 × 179.28 um (43,110 um²), from (2.16, 2.16) to
+       (242.622, 181.44) um
+   * - Utilization at sizing
+     - 50.7% (9,477 um² of cells and 12,359 um² of macros)
 
 Macros
 ------
@@ -660,7 +784,7 @@ channel, and particle bank ``k`` (``u_particle_bank0`` to ``u_particle_bank3``)
 with its pins west. The pairs stand back to back, so
 their pinless sides meet, and the row ends at the east core edge. With
 20 um channels the row is 4 · (2 · 16.72 + 20) = 213.76 um long and leaves
-18.1 um at the west for the tree loader. Lane ``k`` lies under pair ``k``, and
+26.7 um at the west for the tree loader. Lane ``k`` lies under pair ``k``, and
 its stack macro (``g_lane[k].u_lane.u_stack``) stands on the south core edge
 below the middle of the pair's channel. Every macro has a 2 um halo. Dispatch
 and the tree loader sit in the west next to their pins, the result merge in the
@@ -709,7 +833,7 @@ bits run east and west over the lanes in a band on M4 and M6. A vertical cut
 between pairs 1 and 2 crosses all eight banks' read data and the shared request
 and write wires, about 850 wires. M4 and M6 offer 1/0.048 + 1/0.064 = 36.5
 horizontal tracks per um, so the band needs 23 um at full use and about 40 um at
-60%. It lies over the northern part of the 88.8 um between the banks and the
+60%. It lies over the northern part of the 95.3 um between the banks and the
 south core edge.
 
 Pins
@@ -730,25 +854,29 @@ Pins
      - 1,795 on M4
      - one pin every 0.66 um
    * - ``query_*``
-     - west, below the banks, 91.0 um
+     - west, below the banks, 97.4 um
      - 130
-     - 1,895 on M4
-     - one pin every 0.70 um
+     - 2,030 on M4
+     - one pin every 0.75 um
    * - ``result_*``
-     - east, below the banks, 91.0 um
+     - east, below the banks, 95.4 um
      - 66
-     - 1,895 on M4
-     - one pin every 1.38 um
+     - 1,989 on M4
+     - one pin every 1.45 um
    * - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*``
      - south, between the two middle stack macros, 43.1 um
      - 107
      - 897 on M5
      - one pin every 0.40 um
 
-The block has 433 signal pins. The densest span, the south one, uses one M5
-track in eight. The load stream enters beside the bank row that it writes and
-the query stream below it beside the lanes. The south pins sit beside the
-register port and the root of the clock tree.
+The west edge is split at the banks' lower edge, 97.44 um above the die's, and
+the result pins stop 2 um below that height. The two middle stack macros leave a
+gap of 45.1 um, and the south pins keep 1 um from each macro. The macros' halos
+lie inside the core and do not reach the pins at the die edge. The block has 433
+signal pins. The densest span, the south one, uses one M5 track in eight. The
+load stream enters beside the bank row that it writes and the query stream below
+it beside the lanes. The south pins sit beside the register port and the root of
+the clock tree.
 
 Routing layers
 --------------
@@ -756,8 +884,11 @@ Routing layers
 The block routes on M1 to M7. The top runs memory-controller buses over
 the engine array on M7 and owns one M7 track in three. Every third M7 track,
 counted from the first track at the block's west edge (x = 0.016 + 0.192·j um
-from the block's origin), is blocked from die edge to die edge by routing
-obstructions and carries no signal or supply wire. M8 and M9 carry the power
+from the block's origin, 1,275 tracks), is blocked from die edge to die edge by
+routing obstructions and carries no signal or supply wire. Because the die
+width is a whole number of 0.192 um periods, these tracks stay on one grid
+across an abutted row of engines whose origins lie on that grid (see the
+Tombua-NSE integration notes, section M7 reservation). M8 and M9 carry the power
 grid.
 
 Power grid
@@ -765,11 +896,17 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps (also across the macros' M4
 supply pins), M7 straps off the reserved tracks, and M8 and M9 straps. The
-block's supply pins are its M9 straps. For static IR drop the chip's bumps over
-the engine are taken as each rail on a 50 um square pitch, the two rails offset
-by half a pitch, and are modelled as source points on the M9 straps under each
-bump's 16 um pad. Each node or particle bank draws 4 mW and each stack 2 mW.
-The limit is 2.5% per rail.
+block's supply pins are its M9 straps, on which the chip's bumps land (each rail
+on a 50 um square pitch, the two rails offset by half a pitch, with 16 um
+pads).
+
+The requirement shares the static IR-drop limit of 2.5% per rail between the
+levels of the hierarchy. No grid of the top lies between bump and block, so the
+block takes the whole 2.5%, and the top adds no metal in that path. The sign-off
+check feeds each rail over its M9 straps, at the power of the testbench's
+workload run on the final netlist with 4 mW for each bank and 2 mW for each
+stack. Feeding the straps whole leaves out the drop along M9 between the bumps,
+which is not measured.
 
 Clock tree
 ----------
@@ -784,10 +921,14 @@ Spare cells
 
 Spare groups of mixed gates, tie cells and two scan flops on clock leaves and
 chains make up at least 2% of the instances. They sit on a grid of at most
-30 um pitch over the open standard-cell area, and two or three more are placed
-by query along the center line of each bank channel, which a regular grid
-misses. No logic instance is farther than 25 um from a group. The groups beside
-the register port carry ``clk_fabric`` flops.
+30 um pitch over the open standard-cell area, and three more are placed by
+query along the center line of each bank channel, which a regular grid misses.
+No logic instance is farther than 25 um from a group, measured straight
+(Euclidean) between the instance's center and the group's center. The
+spare-cell script places groups so that every logic instance lies within 22 um,
+which keeps 3 um for legalization and later repair, and the layout flow's final
+checks report the worst distance. The groups beside the register port carry
+``clk_fabric`` flops.
 
 Port timing
 ===========
@@ -796,8 +937,8 @@ Every port beat is registered at the boundary, with input registers right
 behind the pins and output ports driven straight from flops. The budgets count
 from the mean clock arrival at the registers, and minimum delays are 0. Inputs
 are driven by ``BUFx4_ASAP7_75t_R`` and outputs are loaded with 10 fF, which
-covers a boundary repeater (0.51 fF) and 40 um of wire at 0.17 fF/um (6.9 fF)
-with 2.6 fF to spare.
+covers a boundary repeater (0.51 fF) and 40 um of wire at 0.17 fF/um (6.8 fF)
+with 2.7 fF to spare.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +953,7 @@ with 2.6 fF to spare.
      - core
      - input 445 ps
      - 633 ps
-     - none
+     - ``query_valid`` into the ready flops
    * - ``query_ready``
      - core
      - output 500 ps
@@ -822,7 +963,8 @@ with 2.6 fF to spare.
      - core
      - input 500 ps
      - 578 ps
-     - none
+     - ``load_valid`` and ``load_data[127]`` into the dispatch state and the
+       ready flops
    * - ``load_ready``
      - core
      - output 500 ps
@@ -847,7 +989,7 @@ with 2.6 fF to spare.
      - fabric
      - input 1.0 ns
      - 940 ps
-     - address-phase decode
+     - address-phase decode, ``ahb_hwdata`` into the read data
    * - ``ahb_*`` outputs
      - fabric
      - output 1.0 ns
@@ -857,8 +999,13 @@ with 2.6 fF to spare.
 The time inside is the period less the budget and the setup uncertainty. At the
 slow corner a flop's clock-to-output is about 60 ps and its setup about 15 ps,
 so a registered port keeps about 390 ps or more for its wire and buffers.
-``result_ready`` may feed the result merge's pop logic, and the AHB inputs may
-feed the address-phase decode, because their budgets leave room for it.
+Where the budget leaves room, a few gates lie between the pin and its register.
+``query_valid``, ``load_valid`` and the last-beat bit ``load_data[127]`` feed
+the next state of the dispatch and of both ready flops (see Dispatch and
+loading), and ``result_ready`` feeds the result merge's pop logic. The AHB
+inputs feed the address-phase decode, and ``ahb_hwdata`` also feeds the read
+data of a ``CONFIG`` read whose address phase is the data phase of a ``CONFIG``
+write, so that the read returns the written value.
 ``rst_core_n`` is asynchronous and reaches only the first synchronizer flop,
 within one core period.
 
@@ -867,22 +1014,36 @@ Revision B0
 
 B0 is a metal-only revision that changes two things, each in at most 30 gates
 taken from the spare cells. No instance is added, moved or resized, the clock
-tree stays as it is, and B0 is proven equivalent to its changed RTL.
+tree stays as it is, and B0 is proven equivalent to its changed RTL. B0 is not
+built yet, and this section gives its plan.
 
 1. ``query_ready`` drops when fewer than two contexts are free instead of none,
    by rewiring the tie cells of the threshold register to 2. Configuration bit
    22, written through ``CONFIG`` bit 22 from a spare fabric flop, selects
    acceptance one cycle after ready for the next DMA revision, whose samples of
-   ready are a cycle late. The same-cycle handshake stays the default. With the late rule, ``query_ready`` must be low for two full
-   cycles before ``DRAINING`` ends.
+   ready are a cycle late. The same-cycle handshake stays the default. With the
+   late rule a query can be transferred in the cycle after ``query_ready``
+   falls, so the drain also waits one cycle longer.
+
+   The core applies a change of bit 22 only while the dispatch is in
+   ``LOADING``, when no query can be transferred under either rule. A fabric
+   reset in mid-stream returns the fabric's bit 22 to 0, and without this rule
+   the core would take the same-cycle rule while the DMA still samples late, so
+   that one query is lost or accepted twice. The host writes bit 22, and reads
+   ``STATUS`` so that the write has reached the core, before the last beat of a
+   load.
 2. A sticky cap bit (status bit 2), set when a query ends with the cap flag and
    cleared by writing one to ``STATUS`` bit 2, which sets configuration bit 26
    for one round. The bit lives in the core beside the error sticky bits,
-   because a one-cycle core pulse cannot be caught by a fabric flop.
+   because a one-cycle core pulse cannot be caught by a fabric flop. Since it
+   follows the cap flag, it also marks queries stopped because ``h`` cannot
+   move or the bounds have met, which would otherwise restart until the cap
+   (see Radius controller).
 
 A0 already carries what B0 needs: the threshold register, the full 32-bit
 configuration and status words with their spare bits kept, the cap event pulse
 that feeds ``CAP_HITS``, and the hold of ``query_ready`` after a core reset until
 the first configuration copy has completed. The last matters because a core
-reset returns bit 22 to its default while the DMA still samples late, and a
-query could otherwise be accepted twice.
+reset returns the core's bit 22 to its default while the DMA may still sample
+late. The dispatch is then in ``LOADING``, and the first copy after the reset
+brings the fabric's bit 22 before any query is accepted.
