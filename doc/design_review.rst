@@ -4,9 +4,11 @@ Tombua-NSE design review
 
 The plan was reviewed before any design work, by working concrete cases through
 it and recomputing its budgets. The architecture was reviewed again after the
-lane issue policy and the crossings had changed. Every row below is a fault
-shown by a failing case, and the design was corrected for each. Testbench runs
-are named as in the top-level testbench.
+lane issue policy and the crossings had changed, and the committed
+specification and interface description a third time, against the requirements
+alone. Every row below is a fault shown by a failing case. The design was
+corrected for each, except where a row gives the reason for no change or the
+plan for B0. Testbench runs are named as in the top-level testbench.
 
 The first review also checked the stack depth and spill timing, the record
 widths, the 2,048-test walk bound, the macro area against the outline, the
@@ -71,11 +73,14 @@ Review of the plan
        realistic counts, which gives 11 or 13 macros against the required 12,
        and 3 lanes cannot reach the rate.
      - High
-     - ``NUM_LANES`` stays 4 unless another value comes far nearer the planned
-       size. A missed count corrects the planned size, with neither padding
-       nor cuts.
-     - Trial synthesis at 3, 4 and 5 lanes reported by unit, and the floorplan
-       check in continuous integration, which counts 12 macros.
+     - ``NUM_LANES`` is 4. Three lanes come nearer the planned size but give
+       11 macros and miss the rate, and five give 13 macros. The planned size
+       of about 50,000 instances is corrected to the measured count, with
+       neither padding nor cuts.
+     - Trial synthesis by unit at 3, 4 and 5 lanes (51,246, 65,900 and 81,168
+       cells with 11, 12 and 13 macros), synthesis of the RTL at commit
+       3a5355e (66,709 cells, 15,118 registers), and the floorplan check in
+       continuous integration, which counts 12 macros.
    * - R6
      - The B0 cap event is a one-cycle core pulse. A fabric flop sampling it
        catches it only about 56% of the time, and a write-one-to-clear had no
@@ -201,5 +206,192 @@ Review of the revised architecture
        tests against the goal of 220) and the reference model's ``estimate``
        command.
 
+Review of the committed specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The last load beat is transferred in cycle ``e``. With both ready flops
+       loaded from the registered beat, ``query_ready`` rose in cycle ``e+2``
+       while ``load_ready`` was still 1 in ``e+1``, so the two were 1 in
+       adjacent cycles. A beat offered in ``e+1`` had no defined outcome. If
+       written, it changed the tree under the first queries, and if dropped,
+       the next load lost its first beat.
+     - High
+     - The dispatch state and both ready flops take ``load_valid`` and the
+       last-beat bit from the pins. ``load_ready`` is 0 from ``e+1`` and
+       ``query_ready`` can be 1 from ``e+2``. A beat offered in ``e+1`` drains
+       the engine with no query accepted and is transferred in ``e+3`` as the
+       first beat of a new load.
+     - Assertions in every testbench run that the two ready outputs are never
+       1 in the same or adjacent cycles and that ``load_ready`` is 0 in the
+       second cycle after a last beat, and testbench run stream_offsets. No
+       run yet offers a beat in the cycle right after a last beat.
+   * - R18
+     - With one context free, a query is transferred in cycle ``t``. The
+       dispatch saw the transfer only through the registered ``query_valid``
+       in ``t+1``, so the ready flop loaded at the end of ``t`` still counted
+       the context as free, and a second query was transferred in ``t+1``
+       into no context.
+     - High
+     - ``query_valid`` from the pin selects between two comparisons made in
+       advance. ``query_ready`` is 1 in cycle ``n+1`` only when the free
+       contexts, counting every query transferred up to cycle ``n``, are at
+       least the threshold. The port timing allows this gate behind
+       ``query_valid``.
+     - Testbench run saturate (``result_ready`` low with ``query_valid`` held
+       high, exactly 32 queries accepted, then releases one at a time), and the
+       assertion in every run that no query is accepted without a free
+       context.
+   * - R19
+     - A one-cycle fabric reset in the middle of a round clears the request.
+       The core side, which has no reset, may already have seen it and raises
+       its acknowledge afterwards. A request raised right after the reset is
+       answered by that stale acknowledge, the fabric copies the snapshot while
+       the core loads it, and every later round is one behind.
+     - High
+     - After a fabric reset both crossings raise no request, and the
+       configuration copy does not reload its holding register, until the
+       synchronized acknowledge has been low for 8 fabric cycles (16 ns),
+       longer than the core takes to answer a cut request (about 12 ns).
+     - Testbench run fabric_reset (a one-cycle reset in 16 successive cycles of
+       a configuration round and of a snapshot, results and counters checked)
+       and both_resets.
+   * - R20
+     - In B0 with late acceptance selected, a fabric reset alone returns
+       configuration bit 22 to 0, and the core takes the default within two
+       rounds while queries flow. At that point the DMA and the engine
+       disagree on which cycle's ready counts, so one query is lost or
+       accepted twice.
+     - Medium
+     - Open, since B0 is not built. The plan for B0 is that the core applies
+       a change of bit 22 only while the dispatch is in ``LOADING``, and that
+       the host writes bit 22 before the last beat of a load.
+     - B0 netlist simulation in late mode with a fabric reset in mid-stream,
+       to come with the B0 change.
+   * - R21
+     - A ``CONFIG`` read whose address phase is the data phase of a ``CONFIG``
+       write loads its read data at the edge that also writes the register,
+       so it returned the old value.
+     - Medium
+     - The read data takes ``ahb_hwdata`` through a mux when the read follows
+       a ``CONFIG`` write, so the read returns the written value. The port
+       timing allows this path.
+     - No testbench run yet. The ahb run reads ``CONFIG`` back only after an
+       idle cycle and checks a write followed at once by a read only on
+       ``STATUS``.
+   * - R22
+     - With ``result_ready`` low and queries of at most 8 beats, each summary
+       enters its FIFO and frees its context, so 32 more queries are accepted
+       while 32 summaries wait in the FIFOs and one in the output register. A
+       host with a table of 32 tags then reuses a live tag.
+     - Medium
+     - The interface description states the bound of 65 queries without a
+       transferred summary, and the integration notes ask the host to keep
+       that many tags apart.
+     - No run reaches the bound. It follows from the 8 credits per lane and
+       the output register.
+   * - R23
+     - The B0 sticky bit follows the cap flag, which is also raised when ``h``
+       cannot move or the bounds meet before ``r`` reaches the cap (the
+       40-particle tree stops after 3 restarts). The requirement sets the bit
+       when a query ends at the iteration cap.
+     - Medium
+     - None. In those cases no further restart can bring the count into the
+       window, because each further walk repeats one already made, so the
+       query would go on to end at the cap. The summary's restart count shows
+       which stop was taken.
+     - Testbench run corrupt (40-particle tree, cap flag with 3 restarts). B0
+       netlist simulation to come with the B0 change.
+   * - R24
+     - The die was 236.196 um wide, not a multiple of the 0.192 um period of
+       the reserved M7 tracks, so in an abutted row the reserved tracks of
+       engine ``i`` lay 0.036·``i`` um off the top's grid, and the top's buses
+       crossed the block's M7 wires.
+     - Medium
+     - The die is 244.80 um wide, 1,275 periods of 0.192 um. The reserved
+       tracks lie at 0.016 + 0.192·``j`` um from the block's origin, and the
+       integration notes place each engine's origin on a multiple of 0.192 um.
+     - Floorplan check in continuous integration (every third M7 track blocked
+       over the die, no supply shape on one).
+   * - R25
+     - With ``WINDOW_LO`` = 70 and ``WINDOW_HI`` = 60, a count of 65 is both
+       below ``lo`` and above ``hi``. The rules did not say which applies,
+       which changes ``h``, the restarts and the final ``h``.
+     - Medium
+     - ``n < lo`` is tested first, in the RTL and in the reference model, so
+       such a count is taken as below.
+     - Testbench run config (case config_inverted, results compared with the
+       reference model).
+   * - R26
+     - The requirement shares the IR-drop limit between the levels of the
+       hierarchy, whose drops add, but the plan gave the whole 2.5% to the
+       block and did not say what cell power the check takes.
+     - Medium
+     - The chip's bumps land on the block's own M9 straps, so no grid of the
+       top lies between bump and block and the block takes the whole 2.5%.
+       The integration notes forbid top metal in that path. Cell power is that
+       of the workload run on the final netlist.
+     - Sign-off IR-drop check, fed over the M9 straps.
+   * - R27
+     - With five lanes, lane 4 owns the same banks as lane 0, so two requests
+       that are always granted reach one single-port bank. Three lanes issue
+       at most three tests per cycle, at least 267 cycles per 800 tests
+       against the goal of 220.
+     - Low
+     - The specification states that only four lanes meet the function and
+       the throughput. Three and five lanes serve only the trial synthesis.
+     - Trial synthesis by unit (cell counts only) and the floorplan check in
+       continuous integration, which counts 12 macros.
+   * - R28
+     - Three figures were wrong or unfounded. 40 um of wire at 0.17 fF/um is
+       6.8 fF, not 6.9. The south pin span was given without the gap between
+       the stack macros that it comes from. The grant rate of 99.6% divided
+       the dropped requests by all tests, though only class-3 requests can be
+       dropped.
+     - Low
+     - Corrected. The load has 6.8 fF of wire and 2.7 fF to spare. The south
+       span is 43.1 um, the 45.1 um gap less 1 um at each macro, whose halos
+       lie inside the core. The estimate is quoted as 627 dropped requests in
+       156,203 tests, without a grant rate, since it does not count class-3
+       requests apart.
+     - The reference model's ``estimate`` command and the pin script.
+   * - R29
+     - On a 30 um grid the farthest point from a group is 21.2 um away in a
+       straight line but 30 um along the axes, over the 25 um limit, and the
+       plan named no metric.
+     - Low
+     - The distance is Euclidean, between the instance's center and the
+       group's center. The spare-cell script places groups so that every logic
+       instance lies within 22 um and fills in where the grid does not reach.
+     - Spare-distance check in the layout flow's final checks, which reports
+       the worst distance.
+
+The third review also named points that the documents left open. Each is now
+settled in the specification or the interface description:
+
+* The cycles from a query's transfer to its context, in the specification,
+  section Dispatch and loading.
+* Whether an overflow is judged after the pop, and whether the walk bound counts
+  selected or granted tests, in the specification, section Limits and errors.
+* The priority between a summary and final-walk particle tests for a credit,
+  and how long a summary waits, in the specification, section Results.
+* A ``STATUS`` read or a clear cut off by a fabric reset, in the interface
+  description, section Register port.
+* The B0 register view of ``CONFIG`` bit 22 and ``STATUS`` bit 2, in the
+  interface description, section Registers.
+* The equivalence constraint for ``scan_out``, in the specification, section
+  Modes and scan.
+* ``FREE_CONTEXTS`` while an accepted query is still in the input register, in
+  the interface description, section Registers.
+
 The B0 netlist simulations come with the B0 change, and the spare-distance
-script runs on the placed database.
+check runs on the routed database.
