@@ -3,7 +3,7 @@ Tombua-NSE integration notes
 ============================
 
 The engine is a flat hard block, placed 64 times on the SPH accelerator. Its
-die is 236.196 × 177.12 um. Queries and tree loads enter on the west edge,
+die is 244.80 × 183.60 um. Queries and tree loads enter on the west edge,
 results leave on the east edge, and the AHB-Lite port, clocks, resets and scan
 sit on the south edge. The block routes on M1 to M7 and leaves M8 and M9 to the
 power grid. The port list, the transfer rules and the registers are given in the
@@ -55,14 +55,21 @@ Streams
 
 The three streams use the usual valid/ready handshake on ``clk_core``, with a
 transfer in the cycle in which both are 1. The DMA samples ``query_ready`` in the
-same cycle. Every port is registered at the boundary, with no logic between the
-pins and the registers except on ``result_ready`` and the AHB inputs.
+same cycle. Every port is registered at the boundary. A few gates lie between
+the pins and the registers only on ``query_valid``, ``load_valid``,
+``load_data[127]``, ``result_ready`` and the AHB inputs, within the budgets of
+the specification, section Port timing.
 
-The host keeps the tags of the queries in flight distinct, with at most 32 in
-flight. A tree load is requested simply by raising ``load_valid``. The engine
-then drains its running queries before it raises ``load_ready``, so a load
-waits for the slowest query in flight. Holding ``result_ready`` low stalls the
-final walks and, once every context holds a stalled query, the query stream.
+A context is freed as soon as its summary is in the engine's result FIFO, so
+with ``result_ready`` held low more queries than contexts can be waiting for
+their summaries. The host keeps the tags of all queries without a received
+summary distinct, up to the bound that the interface description gives in
+section Query stream.
+
+A tree load is requested simply by raising ``load_valid``. The engine then
+drains its running queries before it raises ``load_ready``, so a load waits for
+the slowest query in flight. Holding ``result_ready`` low stalls the final walks
+and, once every context holds a stalled query, the query stream.
 
 Register port
 =============
@@ -76,7 +83,8 @@ description gives for these reads.
 To change the configuration, the host writes ``CONFIG`` while no query is in
 flight and then reads ``STATUS``. The read returns once the core uses the new
 value. The same read after a write-one-to-clear to ``STATUS`` returns once the
-clear has reached the core.
+clear has reached the core. A clear written just before a fabric reset may be
+lost and is written again after it.
 
 M7 reservation
 ==============
@@ -85,20 +93,31 @@ The top runs memory-controller buses over the engine array on M7 and owns one
 M7 track in three there. The reserved tracks are every third M7 track counted
 from the first one, at x = 0.016 + 0.192·j um from the block's origin. The block
 places no signal or supply wire on them, and its LEF view leaves them free of
-obstructions while the rest of M1 to M7 over the block is obstructed. The top
-places each engine with its origin on a multiple of 0.064 um, so that these
-tracks fall on the top's own M7 tracks, and uses them for its buses.
+obstructions while the rest of M1 to M7 over the block is obstructed.
+
+The top places each engine with its origin x on a multiple of 0.192 um and its
+origin y on a multiple of 0.048 um, with the kit's track offsets at the top.
+The reserved tracks then fall on every third M7 track of the top, with the same
+phase under every engine, and the pins lie on the top's M4 and M5 tracks. The
+die is 1,275 steps of 0.192 um wide and 3,825 steps of 0.048 um high, so
+engines abutted in rows and columns stay on this grid. The top uses the
+reserved tracks for its buses.
 
 Power
 =====
 
 The block's supply pins are its ``VDD`` and ``VSS`` straps on M9. The top's
 bumps over the engine are expected on a 50 um square pitch per rail, the two
-rails offset by half a pitch, each with a 16 um pad over the M9 straps. The
-block's static IR drop is held to 2.5% per rail, measured from those pads with
-4 mW for each bank and 2 mW for each stack macro. That is the block's share of
-the chip's drop. The drop of the chip's bumps, package and upper grid adds to it
-and must be budgeted by the top.
+rails offset by half a pitch, each with a 16 um pad landing on the M9 straps.
+
+The on-chip static IR-drop limit of 2.5% per rail is shared between the levels
+of the hierarchy, whose drops add. Since the bumps land on the block's own
+straps and no grid of the top lies between bump and block, the block takes the
+whole 2.5%, checked with its rails fed over the M9 straps at the workload's
+power, 4 mW for each bank and 2 mW for each stack macro. The top must therefore
+add no metal between its bumps and the block's straps. A top that needs such
+metal takes its drop out of the 2.5% and has the block's grid checked again
+against the smaller share.
 
 Scan and test
 =============
@@ -137,4 +156,7 @@ Hand-off views
 Revision B0 is handed over with the same views and the XOR of the A0 and B0 GDS,
 which differs only on metal and via layers. Its pins, outline and LEF are those
 of A0. In B0 the host may select acceptance one cycle after ready, for the
-late-sampling DMA, through bit 22 of ``CONFIG``. The default remains the same-cycle handshake.
+late-sampling DMA, through bit 22 of ``CONFIG``. The default remains the
+same-cycle handshake. The core takes a change of the bit only while a tree
+load is in progress, so the host writes the bit, and reads ``STATUS``, before
+the last beat of the load that precedes the queries it governs.
