@@ -460,11 +460,11 @@ The testbench measures the rate on the RTL in its workload run, over the window
 from the 32nd to the 112th summary of 128 typical queries, with the test count
 taken from the counters. Run in the simulator at commit 933eded, it gave an
 issue efficiency of 0.966 and 180.2 cycles per query for 696.3 tests per query,
-which is 207.1 cycles per 800 tests against the goal of 220. Over the whole run
-the queries need 812.0 tests each by the reference model. The window holds fewer
-tests per summary, because it starts with every context busy and ends with at
-most 16 queries left. The sign-off goal holds the measured rate to 220 cycles
-per 800 tests.
+which is 207.1 cycles per 800 tests against the goal of 220, and the RTL of
+commit 3a5355e gives the same figures. Over the whole run the queries need 812.0
+tests each by the reference model. The window holds fewer tests per summary,
+because it starts with every context busy and ends with at most 16 queries left.
+The sign-off goal holds the measured rate to 220 cycles per 800 tests.
 
 Registers
 =========
