@@ -40,3 +40,10 @@ CI_STEPS ?= signoff-function synth equiv place check-floorplan signoff-early
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
+
+# feed points of the chip's bumps for the static IR-drop check, from the routed power grid
+FINAL_DEF := build/flow/results/asap7/nse_engine/base/6_final.def
+
+.PHONY: bump-sources
+bump-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) signoff/nse_engine_bumps.toml

@@ -1,4 +1,4 @@
-include = "signoff/nse_engine.limits.toml"
+include = ["signoff/nse_engine.limits.toml", "signoff/nse_engine_bumps.toml"]
 design = "design.json"
 
 [files]
