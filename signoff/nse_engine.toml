@@ -1,10 +1,14 @@
 include = ["signoff/nse_engine.limits.toml", "signoff/nse_engine_bumps.toml"]
 design = "design.json"
 
+# the layout's folder; a copy of it can be judged with -D layout=FOLDER
+[vars]
+layout = "build/flow/results/asap7/nse_engine/base"
+
 [files]
-synth = "build/synth/nse_engine.v"
-def = "build/flow/results/asap7/nse_engine/base/6_final.def"
-gds = "build/flow/results/asap7/nse_engine/base/6_final.gds"
+synth = "$layout/1_2_yosys.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
