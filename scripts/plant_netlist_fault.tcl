@@ -1,0 +1,81 @@
+lassign $argv kind input output listing
+if { $output eq "" } {
+  puts "plant: usage tclsh plant_netlist_fault.tcl scan_cut|ready_unknown INPUT OUTPUT ?LISTING?"
+  exit 1
+}
+
+set file [open $input]
+set lines [split [read $file] \n]
+close $file
+
+# the lines of one cell instance, from its header to the closing parenthesis
+proc find_instance { lines pattern } {
+  set index 0
+  foreach line $lines {
+    if { [regexp {^\s*([A-Za-z]\w*)\s+\\?(\S+)\s*\(} $line -> cell name] && [regexp $pattern $name] } {
+      set last $index
+      while { [string first ");" [lindex $lines $last]] < 0 } {
+        incr last
+      }
+      return [list $index $last $name]
+    }
+    incr index
+  }
+  puts "plant: no instance matches $pattern in $input"
+  exit 1
+}
+
+proc connect_pin { lines first last pin net } {
+  for { set i $first } { $i <= $last } { incr i } {
+    set line [lindex $lines $i]
+    if { [regexp -indices "\\.$pin\\((\[^()\]*)\\)" $line -> connection] } {
+      set line [string replace $line [lindex $connection 0] [lindex $connection 1] $net]
+      return [lreplace $lines $i $i $line]
+    }
+  }
+  puts "plant: no pin $pin on lines [expr {$first + 1}] to [expr {$last + 1}]"
+  exit 1
+}
+
+switch $kind {
+  scan_cut {
+    # the scan input of the middle flop of chain 3 tied low
+    set chain_file [open $listing]
+    set flops {}
+    gets $chain_file
+    while { [gets $chain_file line] >= 0 } {
+      lassign [split $line \t] chain position element_kind name
+      if { $chain == 3 && $element_kind eq "flop" } {
+        lappend flops [string map {\\ {}} $name]
+      }
+    }
+    close $chain_file
+    if { [llength $flops] == 0 } {
+      puts "plant: chain 3 has no flop in $listing"
+      exit 1
+    }
+    set name [lindex $flops [expr {[llength $flops] / 2}]]
+    lassign [find_instance $lines "^[string map {\[ \\\[ \] \\\] . \\. \$ \\\$} $name]\$"] first last
+    set lines [connect_pin $lines $first $last SI "1'b0"]
+    puts "plant: scan input of $name tied low"
+  }
+  ready_unknown {
+    # the query_ready flop fed from its own output, as if its reset were lost
+    lassign [find_instance $lines {^u_dispatch\.query_ready\$}] first last name
+    set statement [join [lrange $lines $first $last] " "]
+    if { ![regexp {\.QN\(([^()]*)\)} $statement -> output_net] } {
+      puts "plant: $name has no QN connection"
+      exit 1
+    }
+    set lines [connect_pin $lines $first $last D $output_net]
+    puts "plant: $name fed from its own output"
+  }
+  default {
+    puts "plant: no fault of kind $kind"
+    exit 1
+  }
+}
+
+set file [open $output w]
+puts -nonewline $file [join $lines \n]
+close $file
