@@ -94,6 +94,53 @@ dict for {inst_name pins} $pins_by_macro {
   incr index
 }
 global_connect
+
+# trees in step
+# shift mode clocks both trees from one tester edge and times the paths
+# between them, hold included, while the clk_fabric tree is far shorter than
+# the core's. buffers go in at its root until the mean clock arrival at its
+# registers comes within 10 ps of the core's, at the slow corner.
+proc mean_arrival { clock } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival ne "INF" } {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    error "clock tree: no register of $clock has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+estimate_parasitics -placement
+set core_arrival [mean_arrival clk_core]
+set fabric_port [$block findBTerm clk_fabric]
+set port_box [$fabric_port getBBox]
+set leaf_master [[driver_of [lindex [tree_leaves [$fabric_port getNet]] 0]] getMaster]
+set delay_master [[ord::get_db] findMaster [regsub {^BUFx[0-9a-z]+_} [$leaf_master getName] BUFx2_]]
+set delays 0
+while { [set fabric_arrival [mean_arrival clk_fabric]] < $core_arrival - 10 && $delays < 24 } {
+  set port_net [$fabric_port getNet]
+  set buffer [odb::dbInst_create $block $delay_master [format clk_fabric_delay_%d $delays]]
+  set net [odb::dbNet_create $block [format clk_fabric_delayed_%d $delays]]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer getFirstOutput] connect $net
+  $buffer setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + $delays * [$delay_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  incr delays
+  estimate_parasitics -placement
+}
+puts $report [format "clk_fabric root delayed by %d %s, mean register clock arrival %.1f ps against %.1f ps on clk_core" \
+  $delays [$delay_master getName] $fabric_arrival $core_arrival]
+global_connect
 close $report
 
 # port budgets

@@ -120,14 +120,17 @@ proc next_scan_input { net } {
 set listing [open $::env(RESULTS_DIR)/6_final_scan_chains.txt w]
 puts $listing "chain\tposition\tkind\tinstance\tlink_inversions"
 set expected [dict create]
+set clock_of [dict create]
 set stitched [open $::env(RESULTS_DIR)/scan_chains.txt]
 gets $stitched
 while { [gets $stitched line] >= 0 } {
-  lassign [split $line \t] chain position kind name
+  lassign [split $line \t] chain position kind name clock
   dict lappend expected $chain $name
+  dict set clock_of $name $clock
 }
 close $stitched
 set mismatches 0
+set bad_ends 0
 set traced_count 0
 set chain 0
 while { [set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
@@ -155,6 +158,13 @@ while { [set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
   if { ![dict exists $expected $chain] || $traced ne [dict get $expected $chain] } {
     incr mismatches
   }
+  set first [lindex $traced 0]
+  set last [lindex $traced end]
+  if { [llength $traced] == 0 || ![dict exists $clock_of $first] || ![dict exists $clock_of $last]
+       || [dict get $clock_of $first] ne "clk_core" || [dict get $clock_of $last] ne "clk_core"
+       || [string match *sync.stage1* $last] } {
+    incr bad_ends
+  }
   incr traced_count [llength $traced]
   incr chain
 }
@@ -162,4 +172,5 @@ close $listing
 set report [open $path a]
 puts $report [format "scan chains traced %d, %d elements, %d differ from the stitched order" \
   $chain $traced_count $mismatches]
+puts $report [format "scan chains that start or end off clk_core or end on a synchronizer's first stage %d" $bad_ends]
 close $report

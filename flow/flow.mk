@@ -21,7 +21,7 @@ PLACE_STAGES := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resize
 CTS_STAGES := 4_1_cts 4_cts
 ROUTE_STAGES := 5_1_grt 5_2_route 5_3_fillcell 5_route
 
-.PHONY: floorplan place cts global-route route gds check-floorplan place-image route-image
+.PHONY: floorplan place cts global-route route gds check-floorplan place-image route-image run-summary
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
@@ -64,7 +64,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 # detailed routing starts only from a clean global route.
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_report.tcl flow/timing_report.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_report.tcl flow/timing_report.tcl \
+		$(LAYOUT_GLOBAL_ROUTE_HOOK)
 	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_REPORTS)/[56]_*
 	$(FLOW_RUN) do-5_1_grt
 	$(FLOW_RUN) 5_1_grt.odb.def
@@ -111,3 +112,9 @@ route-image: $(FLOW_RESULTS)/6_final.def
 # one step of the stock flow by its own target name, such as do-6_report
 flow-step-%:
 	$(FLOW_RUN) $*
+
+# figures of the last run, for the table of runs
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nse_engine/base
+
+run-summary:
+	$(PYTHON) flow/run_summary.py $(FLOW_LOGS) $(FLOW_REPORTS)

@@ -24,6 +24,7 @@ proc write_timing_report { path title } {
     report_clock_skew -setup -corner $corner -digits 1
     report_clock_skew -hold -corner $corner -digits 1
   }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -corner slow -group_path_count 10 -format end
   report_checks -path_delay min -corner fast -group_path_count 10 -format end
   sta::redirect_file_end
