@@ -19,6 +19,7 @@ help:
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard flow/*.mk))
+include $(sort $(wildcard scripts/*.mk))
 
 # sign-off command runs, each --only run in a folder of its own
 SIGNOFF_CONFIG := signoff/nse_engine.toml
