@@ -12,7 +12,7 @@ if { $scan_enable eq "NULL" } {
 # placement. one tie cell per flop is made below, so that no tie net spans the die.
 lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
-set tie_net [odb::dbNet_create $block scan_tie_low]
+set tie_net [odb::dbNet_create $block scan_input_low]
 set tie [odb::dbInst_create $block $tie_master scan_tie_low]
 [$tie findITerm $tie_pin] connect $tie_net
 

@@ -379,7 +379,7 @@ foreach center $centers {
     incr spare_count
   }
 
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [[dict get $cells tie_low] findITerm $tie_low_pin] connect $tie_net
   dict for {name inst} $cells {
     if { $name in {tie_low tie_high flop_0 flop_1} } {
