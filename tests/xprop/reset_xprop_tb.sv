@@ -6,7 +6,7 @@ module reset_xprop_tb;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_OFFSET = 0.37;
   localparam int CORE_RESET_CYCLES = 4;
-  localparam int FABRIC_RESET_CYCLES = 1;
+  localparam int FABRIC_RESET_CYCLES = 4;
   localparam int STATUS_READS = 16;
   localparam int WAIT_LIMIT = 256;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
