@@ -1,0 +1,103 @@
+==============
+Layout runs
+==============
+
+Each row is one run of the layout flow from the synthesized netlist, with its
+figures from the flow's own reports (``make run-summary``). Slack is taken on
+placement estimates after the clock tree, on global routing parasitics at
+global route, and on extracted parasitics for a finished run. Setup is read at
+the slow corner and hold at the fast one. Overflow counts tracks over the
+global router's derated capacity, since no run used more tracks than exist.
+Runtime is the wall-clock time of make from the netlist on 8 threads. Figures
+that rest on the SRAM macros rest on their typical-only views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 9 9 12 8 10 8 14
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Runtime (s)
+     - Record
+   * - 1
+     - detailed route
+     - -134.6 (+95.8 without the lockup paths)
+     - -134.6
+     - +10.0
+     - 108
+     - 314
+     - not kept
+     - 80
+     - Stack macro pin access
+   * - 2
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 455
+     - not kept
+     - 91
+     - Stack macro pin access
+   * - 3
+     - final
+     - -131.9 (+50.9 without the lockup paths)
+     - -131.9
+     - +5.0
+     - 108
+     - 0
+     - not kept
+     - 116
+     - Stack macro pin access
+   * - 4
+     - final
+     - +25.2
+     - 0
+     - -0.5
+     - not kept
+     - 0
+     - not kept
+     - 135
+     - Scan order and hold buffers
+   * - 5
+     - final
+     - +26.3
+     - 0
+     - +10.1
+     - 91
+     - 0
+     - 11,659
+     - 107
+     - Scan order and hold buffers
+   * - 6
+     - final
+     - +24.6
+     - 0
+     - +2.4
+     - 101
+     - 0
+     - 11,694
+     - 72
+     - Sign-off timing of the first layouts
+   * - 7
+     - final
+     - +21.1
+     - 0
+     - +4.7
+     - 110
+     - 0
+     - 11,664
+     - 44 (from the clock tree)
+     - Sign-off timing of the first layouts
+
+Runs 1 to 3 used an earlier netlist (15,091 flops) and timed the two scan
+lockup paths between the clocks, which the functional constraints now bound as
+crossings. Runs 4 to 7 used the next netlist (15,118 flops). Figures marked
+as not kept were overwritten by the next run before they were copied.
