@@ -174,3 +174,9 @@ puts $report [format "scan chains traced %d, %d elements, %d differ from the sti
   $chain $traced_count $mismatches]
 puts $report [format "scan chains that start or end off clk_core or end on a synchronizer's first stage %d" $bad_ends]
 close $report
+
+# the shift simulation reads the stitched list, so a routed chain that
+# differs from it stops the flow
+if { $mismatches > 0 || $bad_ends > 0 } {
+  error "final checks: $mismatches scan chains differ from the stitched list, $bad_ends end off clk_core flops"
+}
