@@ -14,7 +14,7 @@ help:
 	@echo "make place      floorplan, power grid and global placement"
 	@echo "make check      the project's own checks"
 	@echo "make ci         what continuous integration runs"
-	@echo "make signoff    the whole flow to GDS and the sign-off run"
+	@echo "make signoff    the whole flow to GDS, the sign-off run and the own checks"
 
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
@@ -45,6 +45,19 @@ ci:
 # feed points of the chip's bumps for the static IR-drop check, from the routed power grid
 FINAL_DEF := build/flow/results/asap7/nse_engine/base/6_final.def
 
-.PHONY: bump-sources
+.PHONY: bump-sources bump-sources-current signoff
 bump-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) signoff/nse_engine_bumps.toml
+
+# the committed feed points must be those of the layout being judged
+bump-sources-current: $(FINAL_DEF)
+	mkdir -p build/signoff
+	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) build/signoff/nse_engine_bumps.toml
+	diff -q build/signoff/nse_engine_bumps.toml signoff/nse_engine_bumps.toml
+
+# the whole flow from the checkout to GDS, the sign-off command and the own checks
+signoff: gds bump-sources-current
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/nse_engine || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	exit $$status
