@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1
 # m7 straps
 # minimum-width straps on the two free tracks after a reserved one, repeated
 # every 28 reservation periods (5.376 um). wider M7 would reach the reserved
-# tracks. offsets count to the middle of a strap.
+# tracks. offsets count to the middle of a strap. the straps run to the die
+# edge, since a minimum-width strap trimmed at its last M8 via leaves the via
+# short of its end enclosure.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_width [$m7 getWidth]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
@@ -37,7 +39,7 @@ set period [expr {[lindex $m7_tracks 3] - [lindex $m7_tracks 0]}]
 add_pdn_stripe -grid core -layer M7 -width [expr {$m7_width / double($dbu)}] \
   -spacing [expr {($period / 3 - $m7_width) / double($dbu)}] \
   -pitch [expr {28 * $period / double($dbu)}] \
-  -offset [expr {($first_free - $core_lx) / double($dbu)}]
+  -offset [expr {($first_free - $core_lx) / double($dbu)}] -extend_to_boundary
 
 # vias
 # V6 and V8 cuts keep the spacing of the kit's rules only at these pitches.
