@@ -655,12 +655,18 @@ are given in the interface description, section Register port. Queries, loads
 and results go on. The core keeps its copy of the configuration until the next
 round delivers the defaults, which it does within two rounds.
 
-The minimum assertion is 1 ``clk_fabric`` cycle. Every fabric register with a
-reset is cleared on that one edge, and the slave holds no state beyond one data
-phase. The request flops of both handshakes are reset to 0. Neither handshake
-starts a new round until its synchronized acknowledge has been low for 8 fabric
-cycles (see Crossings), so a round cut by the reset is finished by the core's
-side of the protocol and no half-copied word is used.
+The minimum assertion is 4 ``clk_fabric`` cycles (8 ns). Every fabric register
+with a reset is cleared on the first edge, and the slave holds no state beyond
+one data phase. The request flops of both handshakes are reset to 0. A request
+raised just before the reset takes up to two ``clk_core`` cycles to pass the
+core's synchronizer and one more to be answered, and the answer takes two
+``clk_fabric`` cycles to return, about 7.3 ns in all, so the core's side of both
+handshakes has settled by the end of the minimum reset. This matters most at
+power-up, where the core's acknowledge flops have no reset. With a shorter
+reset a four-state simulation of the netlist leaves ``ahb_hreadyout`` unknown.
+Neither handshake starts a new round until its synchronized acknowledge has
+been low for 8 fabric cycles (see Crossings), so a round cut by the reset is
+finished by the core's side of the protocol and no half-copied word is used.
 
 Both resets
 -----------
