@@ -33,7 +33,7 @@ Resets
 ``rst_core_n`` is asynchronous and may be asserted at any time, for at least 4
 ``clk_core`` cycles. It is synchronized inside the block. ``rst_fabric_n`` is
 the AHB-Lite ``HRESETn``. The system may assert it at any time and must
-deassert it synchronously to ``clk_fabric``, after at least 1 cycle. It is timed
+deassert it synchronously to ``clk_fabric``, after at least 4 cycles. It is timed
 as an AHB input and has no synchronizer, so a transfer in the first cycle after
 it is taken.
 
