@@ -65,6 +65,7 @@ export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)supply_connect.tcl
 
 # spare groups and scan chains on the first global placement
 export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)spares_and_scan.tcl
+export PRE_RESIZE_TCL = $(HOOK_DIR)scan_enable_tree.tcl
 
 # clock tree
 # timing repair runs in the hook, once the macros are on the tree and the
