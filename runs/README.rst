@@ -96,8 +96,28 @@ estimates.
      - 11,664
      - 44 (from the clock tree)
      - Sign-off timing of the first layouts
+   * - 8
+     - final
+     - +37.4
+     - 0
+     - +9.8
+     - 108
+     - 0
+     - 11,669
+     - 101
+     - M7 strap ends
+   * - 9
+     - final
+     - +29.1
+     - 0
+     - +9.6
+     - 92
+     - 0
+     - 11,668
+     - 115
+     - Sign-off timing of the first layouts
 
 Runs 1 to 3 used an earlier netlist (15,091 flops) and timed the two scan
 lockup paths between the clocks, which the functional constraints now bound as
-crossings. Runs 4 to 7 used the next netlist (15,118 flops). Figures marked
+crossings. Runs 4 to 9 used the next netlist (15,118 flops). Figures marked
 as not kept were overwritten by the next run before they were copied.

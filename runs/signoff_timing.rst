@@ -14,9 +14,14 @@ counts that the flow does not see.
      u_snapshot_cdc.u_request_sync.stage1$_DFF_P_/D; 34 of 31277 endpoints miss, by 1.434 ns in all
 
 The slew misses all lay on one branch of the scan enable tree near the result
-merge. Repair had met the limit on placement and global routing estimates,
-and the detailed route's detours took the branch 10% over it. Repair now keeps
-a fifth of each slew limit in hand (run 6).
+merge, 33 scan enables on a weak buffer and 73 um of wire. Run 6 gave repair a
+fifth of each slew limit in hand, on the reading that routing detours had
+taken the branch over, and run 7 passed. Run 8 missed again by the same
+amount, and a look at the flow's own timer showed the cause: the functional
+constraints hold ``scan_en`` at 0, and the timer gives a constant net no slew
+(60 ps at that pin, against 360 ps with the case lifted), so repair never saw
+the branch. The case is now lifted for the repair after global placement,
+which added 55 buffers, and the worst slew at that pin fell to 129 ps (run 9).
 
 The hold misses were paths from clk_fabric registers into clk_core registers,
 the two handshake requests and the words that they carry. The functional
@@ -39,15 +44,25 @@ the clock range as well, which put 98% of the clock wiring on M5 to M7 (run 7).
    * - Sign-off check
      - Run 5
      - Run 7
+     - Run 8
+     - Run 9
    * - slack (setup and hold, both modes, SS, TT and FF)
      - fail: shift hold -56.7 ps at FF
+     - pass
+     - pass
      - pass
    * - electrical (slew, capacitance, fanout)
      - fail: 36 pins over the slew limit at SS
      - pass
+     - fail: 34 pins over at SS
+     - pass
    * - clocks (tree, slew, port skew)
+     - pass
+     - pass
      - pass
      - pass
    * - setup and hold slack figures (worst of every mode and corner)
      - +32.1 ps and -56.7 ps
      - +29.1 ps and +4.9 ps
+     - +46.8 ps and +8.9 ps
+     - +37.1 ps and +7.5 ps
