@@ -57,10 +57,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-
-# repair leaves a fifth of each slew limit for routing, whose detours the
-# placement and global routing estimates do not see
-export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(HOOK_DIR)supply_connect.tcl
 
 # spare groups and scan chains on the first global placement
