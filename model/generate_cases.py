@@ -2,6 +2,7 @@
 """Writes the testbench cases of tests/cases from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import statistics
@@ -19,6 +20,12 @@ MAX_TREE_BEATS = 2048
 MAX_QUERIES = 256
 MAX_EXPECT_LINES = 16384
 CLUSTERS = [(20000, 40000, 30000, 6000), (45000, 15000, 50000, 4000)]
+OPEN_WINDOW = {"window_lo": 0, "window_hi": 511, "restart_cap": 12}
+CAP0 = {"window_lo": 60, "window_hi": 68, "restart_cap": 0}
+BOUNDARY_RADII = [65535, 65534, 46341, 32768, 32767, 23170, 16384, 8191, 4096, 1000, 256, 255, 17, 3, 2, 1]
+BOUNDARY_QUERIES = 32
+BOUNDARY_PARTICLES = 6
+FULL_QUERIES = 8
 
 
 def hex_line(value, bits):
@@ -45,15 +52,15 @@ class Writer:
             raise ValueError("%s: %d queries" % (name, len(queries)))
         self.write(name + ".query.hex", [hex_line(model.query_beat(q, h0, i, rnd), 128) for i, (q, h0) in enumerate(queries)])
 
-    def expect(self, name, tree, queries, config):
+    def expect(self, name, tree, queries, config, boxes_hold_buckets=True):
         lines = [hex_line((model.config_word(config) << 32) | len(queries), 64)]
         results = []
         for index, (query, h0) in enumerate(queries):
             result = model.run_query(tree, query, h0, config)
-            if result.error is None and result.count != model.brute_force_count(tree, query, result.h):
+            if boxes_hold_buckets and result.error is None and result.count != model.brute_force_count(tree, query, result.h):
                 raise ValueError("%s: query %d count differs from brute force" % (name, index))
             lines.append(hex_line(result.summary(index), 64))
-            lines.append(hex_line((result.node_tests << 32) | result.particle_tests, 64))
+            lines.append(hex_line((result.bound_split << 63) | (result.node_tests << 32) | result.particle_tests, 64))
             lines.extend(hex_line(n, 64) for n in result.neighbors)
             results.append(result)
         if len(lines) > MAX_EXPECT_LINES:
@@ -114,6 +121,215 @@ def stack_overflow_tree(rnd):
     particles = [(rnd.randrange(32768, 65536), rnd.randrange(32768, 65536), rnd.randrange(32768, 65536), ident)
                  for ident in model.unique_ids(rnd, 30)]
     return model.Tree(nodes, particles)
+
+
+def walk_limit_tree(rnd):
+    """Leaves that share buckets far from the queries, and small selector nodes.
+
+    A query away from the selectors tests the root, its eight children, 16 leaves
+    of one bucket of up to 127 particles and eight empty leaves in the tail:
+    exactly 2048 tests.  A query right at a selector adds one particle test
+    (2049), a further group of such leaves (3072), or a tree of 512 leaves with
+    buckets of three, whose node steps and particles interleave past the bound.
+    """
+    far = 40000
+    particles = [(rnd.randrange(far, 65536), rnd.randrange(far, 65536), rnd.randrange(far, 65536), ident)
+                 for ident in model.unique_ids(rnd, 128 + 384)]
+    center = (32768, 32768, 32768)
+    body = [(0, 127)] * 14 + [(5, 120), (2, 117)]
+    body_first = 9
+    group_first = body_first + len(body)
+    tail_first = group_first + 8
+    spread_first = tail_first + 8
+    nodes = [
+        model.Node(center, 0, child_mask=0xFF, first_child=1),
+        model.Node(WALK_LIMIT_SPREAD, 15, child_mask=0xFF, first_child=spread_first),
+    ]
+    nodes.extend(model.Node(center, 0, child_mask=0x0F, first_child=body_first + 4 * i) for i in range(4))
+    nodes.append(model.Node(WALK_LIMIT_SINGLE, 15, bucket_address=127, bucket_count=1))
+    nodes.append(model.Node(WALK_LIMIT_GROUP, 15, child_mask=0xFF, first_child=group_first))
+    nodes.append(model.Node(center, 0, child_mask=0xFF, first_child=tail_first))
+    nodes.extend(model.Node(center, 0, bucket_address=a, bucket_count=c) for a, c in body)
+    nodes.extend(model.Node(center, 0, bucket_address=0, bucket_count=127) for _ in range(8))
+    nodes.extend(model.Node((60000 + 100 * i, 60000, 60000), 15) for i in range(8))
+    middle_first = spread_first + 8
+    leaf_first = middle_first + 64
+    nodes.extend(model.Node(center, 0, child_mask=0xFF, first_child=middle_first + 8 * i) for i in range(8))
+    nodes.extend(model.Node(center, 0, child_mask=0xFF, first_child=leaf_first + 8 * i) for i in range(64))
+    nodes.extend(model.Node(center, 0, bucket_address=128 + (3 * i) % 384, bucket_count=3) for i in range(512))
+    return model.Tree(nodes, particles)
+
+
+WALK_LIMIT_SINGLE = (3000, 3000, 7000)
+WALK_LIMIT_GROUP = (7000, 5000, 1000)
+WALK_LIMIT_SPREAD = (1500, 6000, 4000)
+
+
+def primes_below(limit):
+    sieve = bytearray([1]) * limit
+    sieve[0:2] = b"\x00\x00"
+    for n in range(2, math.isqrt(limit) + 1):
+        if sieve[n]:
+            sieve[n * n::n] = bytearray(len(sieve[n * n::n]))
+    return [n for n in range(limit) if sieve[n]]
+
+
+PRIMES = primes_below(65536)
+
+
+def gaussian_product(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def prime_two_squares(p):
+    for g in range(2, p):
+        t = pow(g, (p - 1) // 4, p)
+        if t * t % p == p - 1:
+            break
+    a, b = p, min(t, p - t)
+    while b * b > p:
+        a, b = b, a % b
+    u = b
+    v = math.isqrt(p - u * u)
+    assert u * u + v * v == p
+    return (u, v)
+
+
+def two_squares(n, rnd):
+    """A random representation n = b^2 + c^2, or None."""
+    if n == 0:
+        return (0, 0)
+    value = (1, 0)
+    rest = n
+    factors = []
+    for p in PRIMES:
+        if p * p > rest:
+            break
+        if rest % p == 0:
+            exponent = 0
+            while rest % p == 0:
+                rest //= p
+                exponent += 1
+            factors.append((p, exponent))
+    if rest > 1:
+        factors.append((rest, 1))
+    for p, exponent in factors:
+        if p == 2:
+            for _ in range(exponent):
+                value = gaussian_product(value, (1, 1))
+        elif p % 4 == 3:
+            if exponent % 2:
+                return None
+            value = gaussian_product(value, (p ** (exponent // 2), 0))
+        else:
+            u, v = prime_two_squares(p)
+            for _ in range(exponent):
+                value = gaussian_product(value, (u, v) if rnd.random() < 0.5 else (u, -v))
+    return (abs(value[0]), abs(value[1]))
+
+
+def three_squares(n, rnd):
+    """Per-axis distances (0..65535) whose squares add up to n, in random order."""
+    while True:
+        a = rnd.randrange(0, min(math.isqrt(n), 65535) + 1)
+        pair = two_squares(n - a * a, rnd)
+        if pair is not None and max(pair) <= 65535:
+            offsets = [a, pair[0], pair[1]]
+            rnd.shuffle(offsets)
+            return offsets
+
+
+def place(rnd, query, distances, extra=0):
+    """Per-axis positions at the given distances from the query (plus extra), in range."""
+    position = []
+    for q, d in zip(query, distances):
+        options = [q + sign * (d + extra) for sign in (1, -1) if 0 <= q + sign * (d + extra) <= 65535]
+        if not options:
+            return None
+        position.append(rnd.choice(options))
+    return tuple(position)
+
+
+def boundary_case(rnd):
+    """Particles and leaf boxes at exactly D = h^2 and D = h^2 + 1 from each query.
+
+    Each query has its own bucket of such particles and two leaves whose boxes
+    touch its sphere or miss it by one, each with a particle well inside.
+    """
+    radii = list(BOUNDARY_RADII)
+    while len(radii) < BOUNDARY_QUERIES:
+        radii.append(rnd.randrange(300, 65536))
+    rnd.shuffle(radii)
+    ids = iter(model.unique_ids(rnd, BOUNDARY_QUERIES * (4 * BOUNDARY_PARTICLES + 2)))
+    queries = []
+    leaves = []
+    particles = []
+    for h in radii:
+        if h > 30000:
+            query = tuple(rnd.choice((rnd.randrange(0, 3000), rnd.randrange(62536, 65536))) for _ in range(3))
+        else:
+            query = tuple(rnd.randrange(0, 65536) for _ in range(3))
+        queries.append((query, h))
+        first = len(particles)
+        for extra in [0] * BOUNDARY_PARTICLES + [1] * BOUNDARY_PARTICLES:
+            position = None
+            while position is None:
+                position = place(rnd, query, three_squares(h * h + extra, rnd))
+            particles.append(position + (next(ids),))
+        level = max(l for l in range(16) if (32768 >> l) >= h or l == 0)
+        leaves.append(model.Node(query, level, bucket_address=first, bucket_count=2 * BOUNDARY_PARTICLES))
+        for extra in (0, 1):
+            center = None
+            while center is None:
+                level = rnd.randrange(6, 16)
+                distances = three_squares(h * h + extra, rnd)
+                center = place(rnd, query, [d + (32768 >> level) if d else rnd.randrange(0, (32768 >> level) + 1)
+                                            for d in distances])
+            inside = None
+            while inside is None:
+                inside = place(rnd, query, [rnd.randrange(0, h // 2 + 1) for _ in range(3)])
+            leaves.append(model.Node(center, level, bucket_address=len(particles), bucket_count=1))
+            particles.append(inside + (next(ids),))
+    tree = model.Tree(packed_tree(leaves), particles)
+    tree.check_size()
+    for index, (query, h) in enumerate(queries):
+        first = 3 * index
+        bucket = tree.particles[leaves[first].bucket_address:leaves[first].bucket_address + 2 * BOUNDARY_PARTICLES]
+        distances = sorted(model.particle_distance(p, query) - h * h for p in bucket)
+        if distances != [0] * BOUNDARY_PARTICLES + [1] * BOUNDARY_PARTICLES:
+            raise ValueError("boundary particle off its sphere")
+        if [model.node_distance(leaves[first + k], query) - h * h for k in (1, 2)] != [0, 1]:
+            raise ValueError("boundary leaf off its sphere")
+    return tree, queries
+
+
+def packed_tree(leaves):
+    """Leaves under internal nodes of level 0, eight to a group, root first."""
+    center = (32768, 32768, 32768)
+    levels = [leaves]
+    while len(levels[-1]) > 8:
+        count = (len(levels[-1]) + 7) // 8
+        levels.append([model.Node(center, 0) for _ in range(count)])
+    levels.append([model.Node(center, 0)])
+    order = [node for level in reversed(levels) for node in level]
+    address = {id(node): index for index, node in enumerate(order)}
+    for upper, lower in zip(reversed(levels), list(reversed(levels))[1:]):
+        for index, node in enumerate(upper):
+            children = lower[8 * index:8 * index + 8]
+            node.first_child = address[id(children[0])]
+            node.child_mask = (1 << len(children)) - 1
+    return order
+
+
+def full_queries(tree, rnd):
+    """Points near the center whose h0 holds all particles."""
+    queries = []
+    while len(queries) < FULL_QUERIES:
+        query = tuple(32768 + rnd.randrange(-4000, 4001) for _ in range(3))
+        h0 = rnd.randrange(57000, 65536)
+        if model.brute_force_count(tree, query, h0) == len(tree.particles):
+            queries.append((query, h0))
+    return queries
 
 
 def generate(folder):
@@ -210,6 +426,37 @@ def generate(folder):
                          ("config_inverted", {"window_lo": 70, "window_hi": 50, "restart_cap": 12}),
                          ("config_default", default)):
         writer.expect(name, uniform, queries, config)
+
+    # walk bound at exactly 2048 and 2049 tests, and past it through particle tests or mixed tests
+    rnd = random.Random(107)
+    limit = walk_limit_tree(rnd)
+    writer.tree("walk_limit", limit, model.load_beats(limit, rnd, interleave=True))
+    queries = [((1000, 2000, 3000), 100), ((5000, 700, 6000), 0), (WALK_LIMIT_SINGLE, 50), (WALK_LIMIT_SINGLE, 1),
+               (WALK_LIMIT_GROUP, 100), (WALK_LIMIT_GROUP, 10), (WALK_LIMIT_SPREAD, 20), (WALK_LIMIT_SPREAD, 300)]
+    writer.queries("walk_limit", queries, rnd)
+    results = writer.expect("walk_limit_open", limit, queries, OPEN_WINDOW, boxes_hold_buckets=False)
+    if [(r.tests, r.error) for r in results] != [(4096, None)] * 2 + [(2048, 0)] * 6:
+        raise ValueError("walk_limit tree misses the bound")
+
+    # exact sphere boundaries under a window that takes every first walk
+    rnd = random.Random(108)
+    boundary, queries = boundary_case(rnd)
+    writer.tree("boundary", boundary, model.load_beats(boundary, rnd, interleave=True))
+    writer.queries("boundary", queries, rnd)
+    # a leaf that misses the sphere by one holds a particle inside it, which the walk must not count
+    results = writer.expect("boundary_open", boundary, queries, OPEN_WINDOW, boxes_hold_buckets=False)
+    if any(r.restarts or r.cap or r.error is not None for r in results):
+        raise ValueError("boundary query not accepted at its first walk")
+
+    # every particle inside, count 1024, ended by a restart cap of 0
+    rnd = random.Random(109)
+    full = model.build_tree(model.uniform_points(rnd, 1024), 127)
+    writer.tree("full", full, model.load_beats(full, rnd, interleave=True))
+    queries = full_queries(full, rnd)
+    writer.queries("full", queries, rnd)
+    results = writer.expect("full_cap0", full, queries, CAP0)
+    if any(r.count != 1024 or not r.cap for r in results):
+        raise ValueError("full query without all particles")
 
     writer.write("contents.txt", writer.summary)
 

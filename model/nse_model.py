@@ -157,14 +157,25 @@ class WalkResult:
     def tests(self):
         return self.node_tests + self.particle_tests
 
+    @property
+    def split_exact(self):
+        """Whether the engine issues the same node and particle tests as this walk.
+
+        A walk that ends without an error, or with a stack overflow before any
+        bucket, issues them in every order.  A walk-bound walk that has streamed
+        a bucket issues 2048 tests whose split depends on how node steps and
+        particles interleave.
+        """
+        return self.error is None or (self.particle_tests == 0 and self.pending_particles == 0)
+
 
 def walk(tree, query, h):
     """One walk in node-step order.
 
     Node steps of a context are strictly sequential, so the node order and the
     stack depth are exact.  Particle tests are counted when their bucket is
-    queued, so the split at a walk-bound error is exact only when no bucket is
-    still streaming then (pending_particles tells).
+    queued, so at an error only the total of a walk-bound walk is exact once a
+    bucket has been streamed (split_exact tells).
     """
     radius2 = h * h
     result = WalkResult()
@@ -213,10 +224,11 @@ class QueryResult:
         self.h = 0
         self.count = 0
         self.neighbors = []
+        self.bound_split = False
 
     @property
     def tests(self):
-        return self.node_tests + self.particle_tests
+        return self.node_tests + self.particle_tests + (WALK_BOUND if self.bound_split else 0)
 
     def summary(self, tag):
         beat = (tag & 0xFFFF) | (1 << 16) | (self.cap << 17)
@@ -239,12 +251,15 @@ def run_query(tree, query, h0, config=DEFAULT_CONFIG):
     while True:
         counting = walk(tree, query, h)
         result.walk_radii.append(h)
-        result.node_tests += counting.node_tests
-        result.particle_tests += counting.particle_tests
         result.h = h
+        if counting.split_exact:
+            result.node_tests += counting.node_tests
+            result.particle_tests += counting.particle_tests
+        elif counting.error == ERROR_WALK_BOUND:
+            result.bound_split = True
+        else:
+            raise ValueError("particle tests before a stack overflow depend on timing")
         if counting.error is not None:
-            if counting.pending_particles:
-                raise ValueError("walk-bound split depends on timing")
             result.error = counting.error
             result.count = 0
             return result
