@@ -116,8 +116,18 @@ estimates.
      - 11,668
      - 115
      - Sign-off timing of the first layouts
+   * - 10
+     - final
+     - +53.0
+     - 0
+     - +10.0
+     - 82
+     - 0
+     - 11,668
+     - 137
+     - Sign-off timing of the first layouts
 
 Runs 1 to 3 used an earlier netlist (15,091 flops) and timed the two scan
 lockup paths between the clocks, which the functional constraints now bound as
-crossings. Runs 4 to 9 used the next netlist (15,118 flops). Figures marked
+crossings. Runs 4 to 10 used the next netlist (15,118 flops). Figures marked
 as not kept were overwritten by the next run before they were copied.

@@ -22,6 +22,9 @@ constraints hold ``scan_en`` at 0, and the timer gives a constant net no slew
 (60 ps at that pin, against 360 ps with the case lifted), so repair never saw
 the branch. The case is now lifted for the repair after global placement,
 which added 55 buffers, and the worst slew at that pin fell to 129 ps (run 9).
+The slew margin of run 6 then had no cause left and was dropped (run 10). The
+slew at that pin stayed at 153 ps, sign-off's slew check still passed, and
+setup on the flow's extraction gained 24 ps.
 
 The hold misses were paths from clk_fabric registers into clk_core registers,
 the two handshake requests and the words that they carry. The functional
@@ -46,8 +49,10 @@ the clock range as well, which put 98% of the clock wiring on M5 to M7 (run 7).
      - Run 7
      - Run 8
      - Run 9
+     - Run 10
    * - slack (setup and hold, both modes, SS, TT and FF)
      - fail: shift hold -56.7 ps at FF
+     - pass
      - pass
      - pass
      - pass
@@ -56,7 +61,9 @@ the clock range as well, which put 98% of the clock wiring on M5 to M7 (run 7).
      - pass
      - fail: 34 pins over at SS
      - pass
+     - pass
    * - clocks (tree, slew, port skew)
+     - pass
      - pass
      - pass
      - pass
@@ -66,3 +73,4 @@ the clock range as well, which put 98% of the clock wiring on M5 to M7 (run 7).
      - +29.1 ps and +4.9 ps
      - +46.8 ps and +8.9 ps
      - +37.1 ps and +7.5 ps
+     - +58.7 ps and +7.5 ps
