@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_report.
 # detailed routing, filler cells, and the final database and DEF
 route: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb flow/final_checks.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb flow/final_checks.tcl flow/timing_report.tcl
 	rm -f $(FLOW_RESULTS)/5_[23]_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
 	$(FLOW_RUN) route
 	$(FLOW_RUN) $(addsuffix .odb.def,$(filter-out 5_1_grt,$(ROUTE_STAGES)))
