@@ -395,3 +395,32 @@ settled in the specification or the interface description:
 
 The B0 netlist simulations come with the B0 change, and the spare-distance
 check runs on the routed database.
+
+Found in implementation
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - A fabric reset of one cycle at power-up. The core's acknowledge flops
+       have no reset and start unknown, and a request answer takes about
+       7.3 ns to settle (two ``clk_core`` synchronizer cycles, one to answer,
+       two ``clk_fabric`` cycles back). A one-cycle reset ends before that, the
+       fabric's settle counter takes the unknown, and in a four-state netlist
+       simulation ``ahb_hreadyout`` stays unknown and the first ``STATUS`` read
+       never ends.
+     - Medium
+     - The minimum fabric reset is 4 ``clk_fabric`` cycles (8 ns), which
+       covers the settling time. Real hardware would settle by the 8-cycle
+       guard alone, so the limit removes the simulation pessimism and gives the
+       handshake a defined start.
+     - Four-state reset check on the final and synthesized netlists
+       (``make check-xprop``), and testbench runs fabric_reset and
+       both_resets at the minimum length.
