@@ -424,3 +424,16 @@ Found in implementation
      - Four-state reset check on the final and synthesized netlists
        (``make check-xprop``), and testbench runs fabric_reset and
        both_resets at the minimum length.
+
+Results
+=======
+
+Every testbench run named in the tables (workload, saturate, stream_offsets,
+radius, corrupt, ahb, core_reset, fabric_reset, both_resets, config,
+backpressure) passed in the sign-off command's bench and gate-level checks on
+layout run 10, with the RTL at commit 3a5355e. The throughput row (R4) measured
+205.2 cycles per 800 tests in the workload run. The four-state reset check, the
+scan shift check and the spare-distance check (R9, R29, R30) passed on the same
+layout, the worst spare distance being 17.1 um. The B0 rows (R6, R7, R12, R20)
+name netlist simulations of the B0 change, which is not built, so they have not
+run.
