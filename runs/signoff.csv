@@ -1,0 +1,42 @@
+name,figure,value
+nse_engine,bench_cycles_per_800_tests,205.2
+nse_engine,bench_cycles_per_query,211.5
+nse_engine,bench_issue_efficiency,0.975
+nse_engine,bench_radius_clustered_minus20_cycles_per_query,571.6
+nse_engine,bench_radius_clustered_minus20_restarts_per_query,3
+nse_engine,bench_radius_clustered_minus3_cycles_per_query,1007.2
+nse_engine,bench_radius_clustered_minus3_restarts_per_query,5.19
+nse_engine,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine,bench_radius_clustered_plus20_restarts_per_query,5.12
+nse_engine,bench_radius_clustered_plus3_cycles_per_query,604.7
+nse_engine,bench_radius_clustered_plus3_restarts_per_query,3.75
+nse_engine,bench_radius_clustered_times2_cycles_per_query,437.9
+nse_engine,bench_radius_clustered_times2_restarts_per_query,1
+nse_engine,bench_radius_uniform_minus20_cycles_per_query,515.9
+nse_engine,bench_radius_uniform_minus20_restarts_per_query,3
+nse_engine,bench_radius_uniform_minus3_cycles_per_query,939.4
+nse_engine,bench_radius_uniform_minus3_restarts_per_query,3.12
+nse_engine,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine,bench_radius_uniform_plus20_restarts_per_query,4.44
+nse_engine,bench_radius_uniform_plus3_cycles_per_query,499.4
+nse_engine,bench_radius_uniform_plus3_restarts_per_query,3.56
+nse_engine,bench_radius_uniform_times2_cycles_per_query,458.9
+nse_engine,bench_radius_uniform_times2_restarts_per_query,1
+nse_engine,bench_tests_per_query,824.6
+nse_engine,bench_window_end_ns,22252.4
+nse_engine,bench_window_start_ns,7198.4
+nse_engine,bench_workload_tests_per_query,812
+nse_engine,cell_area_um2,11488.5
+nse_engine,core_area_um2,43110
+nse_engine,cycles_per_query_at_800_tests,205.19
+nse_engine,die_area_um2,44945.3
+nse_engine,excepted_endpoints,656
+nse_engine,exceptions,20
+nse_engine,hold_slack_ns,0.007469
+nse_engine,max_delays_ns,1.1111
+nse_engine,period_ns,1.1111
+nse_engine,power_mw,97.9474
+nse_engine,setup_slack_ns,0.058712
+nse_engine,synth_cells,66697
+nse_engine,timed_endpoints,62772
+nse_engine,wire_length_um,557020
