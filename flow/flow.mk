@@ -42,7 +42,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk flow/f
 # global placement with pins, spare groups, scan chains, repair and
 # legalization
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/pins.tcl flow/supply_connect.tcl \
-		flow/place_report.tcl flow/spares_and_scan.tcl flow/spare_cells.tcl flow/scan_chains.tcl \
+		flow/place_report.tcl flow/spares_and_scan.tcl flow/clock_port.tcl flow/spare_cells.tcl flow/scan_chains.tcl \
 		flow/scan_enable_tree.tcl
 	rm -f $(FLOW_RESULTS)/3_* $(FLOW_REPORTS)/3_* $(FLOW_RESULTS)/scan_chains.txt
 	$(FLOW_RUN) place

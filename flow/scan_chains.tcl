@@ -16,35 +16,6 @@ if { $latch_master eq "NULL" } {
   error "scan chains: no lockup latch of the threshold voltage of the tie cells"
 }
 
-# clock of each scan flop, traced through buffers and clock gates to its port
-proc clock_port { iterm } {
-  set net [$iterm getNet]
-  while { $net ne "NULL" } {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver eq "NULL" } {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [string match ICG* $master_name] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -243,34 +243,6 @@ set gates_per_group [expr {max([llength $gate_kinds] / 2,
 # spare flops clock from the root net of their clock, so the tree builder
 # puts them on a leaf. the groups nearest the register port, taken as the
 # middle of the clk_fabric flops, get clk_fabric flops.
-proc clock_port { iterm } {
-  set net [$iterm getNet]
-  while { $net ne "NULL" } {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver eq "NULL" } {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [string match ICG* $master_name] } {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|INV|HB)} $master_name] } {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
 set fabric_x 0.0
 set fabric_y 0.0
 set fabric_count 0
