@@ -88,9 +88,33 @@ dict for {group members} $spares {
   incr spare_count [llength $members]
 }
 set share [expr {100.0 * $spare_count / [llength $instances]}]
-result spare_share [expr {$share >= 2.0}] \
-  [format "%d spare cells in %d groups, %.2f%% of %d instances, at least 2%%" \
-    $spare_count [dict size $spares] $share [llength $instances]]
+
+# a metal-only revision takes spares and can add none, so B0's share is given
+# as a figure and not held to 2%
+set free_count 0
+dict for {group members} $spares {
+  foreach inst $members {
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if { [$iterm isInputSignal] && $pin ni {CLK SE SI} && [$iterm getNet] ne "NULL"
+          && [[$iterm getNet] getName] ne "${group}_low" } {
+        set free 0
+      }
+    }
+    incr free_count $free
+  }
+}
+set free_share [expr {100.0 * $free_count / [llength $instances]}]
+if { [info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "b0" } {
+  result spare_share [expr {$spare_count > 0}] \
+    [format "B0 figure, not held to 2%% after the metal-only change: %d of %d spare cells left free, %.2f%% of %d instances" \
+      $free_count $spare_count $free_share [llength $instances]]
+} else {
+  result spare_share [expr {$share >= 2.0 && $free_count == $spare_count}] \
+    [format "%d spare cells in %d groups, %d free, %.2f%% of %d instances, at least 2%%" \
+      $spare_count [dict size $spares] $free_count $share [llength $instances]]
+}
 
 proc center { inst } {
   set box [$inst getBBox]

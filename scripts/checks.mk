@@ -8,6 +8,7 @@ CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_MAKE ?= $(MAKE) --no-print-directory
+CHECK_REVISION ?= a0
 
 # cell models
 # the kit's models of all three threshold voltages in one run-time copy, with
@@ -70,7 +71,7 @@ check-xprop: $(CHECK_CELLS)
 check-layout:
 	@mkdir -p $(CHECK_WORK)
 	@log=$(CHECK_WORK)/layout.log; \
-	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) timeout $(CHECK_TIMEOUT) \
+	FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(CHECK_DEF) CHECK_REVISION=$(CHECK_REVISION) timeout $(CHECK_TIMEOUT) \
 	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/check_layout.tcl > $$log 2>&1; \
 	status=$$?; \
 	grep '^PASS\|^FAIL' $$log; \
@@ -127,3 +128,18 @@ check-faults: $(CHECK_CELLS)
 	  fi; \
 	) \
 	test -z "$$missed"
+
+# revision B0: the same checks on its routed results, and the spare cells that
+# each change takes
+B0_CHECK_RESULTS := build/flow/results/asap7/nse_engine/b0
+
+.PHONY: check-b0 check-b0-spares
+
+check-b0: check-b0-spares
+	$(CHECK_MAKE) check CHECK_RESULTS=$(B0_CHECK_RESULTS) CHECK_SYNTH_NETLIST=build/b0/synth/nse_engine.v \
+		CHECK_WORK=$(CHECK_DIR)/b0 CHECK_REVISION=b0
+
+check-b0-spares:
+	@mkdir -p $(CHECK_DIR)/b0
+	@$(PYTHON) scripts/count_spares.py $(B0_CHECK_RESULTS)/6_final.v > $(CHECK_DIR)/b0/spares.txt; \
+		status=$$?; cat $(CHECK_DIR)/b0/spares.txt; exit $$status

@@ -1,0 +1,44 @@
+include = ["signoff/nse_engine.limits.toml", "signoff/nse_engine_bumps.toml", "signoff/nse_engine_common.toml"]
+design = "build/b0/tree/design.json"
+
+# revision B0: the metal-only change of A0's routed database, with the RTL
+# and testbench of eco/ applied to a copy of the tree
+[vars]
+layout = "build/flow/results/asap7/nse_engine/b0"
+start = "build/flow/results/asap7/nse_engine/base"
+
+[files]
+synth = "build/b0/synth/nse_engine.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$start/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "B0 rewires spare and tie cells placed in A0 on the signal layers M1 to M7 and their vias; the cells, the clock tree, the pins and the power grid's top layers stay as they are"
+
+# the change itself: spare cells rewired, none added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "no register takes write data above bit 22"
