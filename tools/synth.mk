@@ -57,3 +57,26 @@ equiv: $(SYNTH_DIR)/nse_engine.v
 	sed -e "s|@LIBS@|$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBS)))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1; \
 		status=$$?; grep -h "Verdict" equiv.log; exit $$status
+
+# equivalence of a routed netlist with its RTL, in functional mode: scan_en is
+# held low, and scan_out, which the stitched chains drive and the RTL ties low,
+# is taken off both sides
+EQUIV_FINAL_NETLIST ?= build/flow/results/asap7/nse_engine/base/6_final.v
+EQUIV_FINAL_RTL ?= $(SYNTH_RTL)
+EQUIV_FINAL_DIR ?= $(SYNTH_DIR)/equiv_final
+
+.PHONY: equiv-final
+equiv-final:
+	test -s $(EQUIV_FINAL_NETLIST)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	gatesyn ref --top nse_engine $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_LANES=$(SYNTH_LANES) --remove-port scan_out \
+		--findings $(EQUIV_FINAL_DIR)/in/ref.findings -o $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_RTL) \
+		> $(EQUIV_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_FINAL_DIR)/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+		$(EQUIV_FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/nse_engine.v
+	! grep -q '^ output \[7:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/nse_engine.v
+	sed -e "s|@LIBS@|$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBS)))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "/^hints:/d" tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h "Verdict" equiv.log; exit $$status
