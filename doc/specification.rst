@@ -1018,38 +1018,88 @@ within one core period.
 Revision B0
 ===========
 
-B0 is a metal-only revision that changes two things, each in at most 30 gates
-taken from the spare cells. No instance is added, moved or resized, the clock
-tree stays as it is, and B0 is proven equivalent to its changed RTL. B0 is not
-built yet, and this section gives its plan.
+B0 is a metal-only revision that changes two things, each within 30 gates taken
+from the spare cells. No instance is added, moved or resized, the clock tree
+stays as it is, and B0 is proven equivalent to its changed RTL. Its RTL is A0's
+with the patch in ``eco/``, and its layout is A0's final database with the
+change script ``flow/eco_b0.tcl`` applied (see the integration notes, section
+Revisions).
 
-1. ``query_ready`` drops when fewer than two contexts are free instead of none,
-   by rewiring the tie cells of the threshold register to 2. Configuration bit
-   22, written through ``CONFIG`` bit 22 from a spare fabric flop, selects
-   acceptance one cycle after ready for the next DMA revision, whose samples of
-   ready are a cycle late. The same-cycle handshake stays the default. With the
-   late rule a query can be transferred in the cycle after ``query_ready``
-   falls, so the drain also waits one cycle longer.
+Query threshold and late acceptance
+-----------------------------------
 
-   The core applies a change of bit 22 only while the dispatch is in
-   ``LOADING``, when no query can be transferred under either rule. A fabric
-   reset in mid-stream returns the fabric's bit 22 to 0, and without this rule
-   the core would take the same-cycle rule while the DMA still samples late, so
-   that one query is lost or accepted twice. The host writes bit 22, and reads
-   ``STATUS`` so that the write has reached the core, before the last beat of a
-   load.
-2. A sticky cap bit (status bit 2), set when a query ends with the cap flag and
-   cleared by writing one to ``STATUS`` bit 2, which sets configuration bit 26
-   for one round. The bit lives in the core beside the error sticky bits,
-   because a one-cycle core pulse cannot be caught by a fabric flop. Since it
-   follows the cap flag, it also marks queries stopped because ``h`` cannot
-   move or the bounds have met, which would otherwise restart until the cap
-   (see Radius controller).
+``T`` is 2 in B0: the tie cells of threshold bits 0 and 1 swap their loads, so
+``query_ready`` falls when fewer than two contexts would be free.
 
-A0 already carries what B0 needs: the threshold register, the full 32-bit
-configuration and status words with their spare bits kept, the cap event pulse
-that feeds ``CAP_HITS``, and the hold of ``query_ready`` after a core reset until
-the first configuration copy has completed. The last matters because a core
-reset returns the core's bit 22 to its default while the DMA may still sample
-late. The dispatch is then in ``LOADING``, and the first copy after the reset
-brings the fabric's bit 22 before any query is accepted.
+``CONFIG`` bit 22 (``LATE_ACCEPT``) is a fabric register, reset to 0 by a fabric
+reset, written and read back like the other ``CONFIG`` bits. It travels to the
+core as bit 22 of the configuration word. The core keeps its own copy, which
+takes bit 22 of the word in every cycle in which the dispatch is in
+``LOADING`` and holds it otherwise. A core reset returns it to 0 within the
+reset, through the reset of the dispatch state and of the configuration word.
+
+With the core's copy at 0 a query is transferred in cycle ``n`` when
+``query_valid`` and ``query_ready`` are both 1 in cycle ``n``, as in A0. With it
+at 1 a query is transferred in cycle ``n`` when ``query_valid`` is 1 in cycle
+``n`` and ``query_ready`` was 1 in cycle ``n-1``. The count rule of section
+Dispatch and loading is unchanged, with ``A(n)`` the transfer under the rule in
+force. At ``T`` = 2, every query that a late source can still send after
+``query_ready`` was decided has a free context. ``DRAINING`` ends only once
+``query_ready`` has been 0 in the current and the previous cycle, and with the
+late rule in the cycle before that too.
+
+A change of the rule takes effect only in ``LOADING``, when no query can be
+transferred under either rule. A fabric reset in mid-stream returns the fabric's
+bit 22 to 0, but the core keeps the late rule until the next load, so no query
+is lost or accepted twice. After a core reset, ``query_ready`` stays 0 until the
+first configuration copy has completed, and that copy arrives while the
+dispatch is in ``LOADING``, so the core takes the rule before it accepts a
+query. The host writes bit 22, and reads ``STATUS`` so that the write has
+reached the core, before the last beat of a load.
+
+Cap sticky bit
+--------------
+
+``STATUS`` bit 2 (``CAP``) is set in the cycle after a lane reports a query that
+ends with the cap flag, and stays set until it is cleared. Writing 1 to
+``STATUS`` bit 2 sets configuration word bit 26 for one round, and the core
+clears the bit when it receives that word, as for bits 0 and 1. An event in the
+cycle of the clear wins, so the bit stays set. A core reset clears it. Since it
+follows the cap flag, it also marks queries stopped because ``h`` cannot move or
+the bounds have met (see Radius controller). The bit lives in the core in the
+first spare status flop, because a one-cycle core pulse cannot be caught by a
+fabric flop.
+
+Implementation
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Function
+     - Cells
+     - Place
+   * - Threshold 2
+     - 2 tie cells
+     - Loads of the threshold's own tie cells swapped
+   * - Core copy of bit 22, ``query_ready`` one cycle later
+     - 2 spare flops
+     - Spare group 14, ``clk_core``
+   * - Transfer, acceptance and drain under the late rule
+     - 8 spare gates
+     - Spare group 13, beside the dispatch
+   * - ``LATE_ACCEPT`` register, read-back and copy into the holding register
+     - 1 spare flop, 7 spare gates
+     - Spare groups 12 (``clk_fabric``), 16 and 20 (input buffer of
+       ``ahb_hwdata[22]``)
+   * - Cap sticky bit
+     - 6 spare gates, first spare status flop
+     - Spare group 13, beside the status register
+   * - Waiting clear of bit 26 and its copy into the holding register
+     - 1 spare flop, 5 spare gates
+     - Spare groups 12 and 16
+
+The first change takes 18 spare cells and the second 12, counted from B0's
+netlist by ``make check-b0-spares``. Both changes keep their flops on the scan
+chains they were stitched into in A0.

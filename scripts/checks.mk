@@ -135,7 +135,7 @@ B0_CHECK_RESULTS := build/flow/results/asap7/nse_engine/b0
 
 .PHONY: check-b0 check-b0-spares
 
-check-b0: check-b0-spares
+check-b0: check-b0-spares b0-equiv
 	$(CHECK_MAKE) check CHECK_RESULTS=$(B0_CHECK_RESULTS) CHECK_SYNTH_NETLIST=build/b0/synth/nse_engine.v \
 		CHECK_WORK=$(CHECK_DIR)/b0 CHECK_REVISION=b0
 

@@ -1,6 +1,6 @@
 lassign $argv kind input output listing
 if { $output eq "" } {
-  puts "plant: usage tclsh plant_netlist_fault.tcl scan_cut|ready_unknown INPUT OUTPUT ?LISTING?"
+  puts "plant: usage tclsh plant_netlist_fault.tcl scan_cut|ready_unknown|spare_overuse|threshold_one INPUT OUTPUT ?LISTING?"
   exit 1
 }
 
@@ -69,6 +69,33 @@ switch $kind {
     }
     set lines [connect_pin $lines $first $last D $output_net]
     puts "plant: $name fed from its own output"
+  }
+  spare_overuse {
+    # nineteen more free spare inverters taken by the cap change, 31 in all
+    set taken 0
+    set index 0
+    foreach line $lines {
+      if { $taken < 19 && [regexp {^(\s*INVx1_ASAP7_75t_\w+ spare_\d+_inv_\d+ )\(\.A\(spare_\d+_low\)\);$} $line -> head] } {
+        set lines [lreplace $lines $index $index "${head}(.A(b0_cap_none), .Y(b0_cap_extra_$taken));"]
+        incr taken
+      }
+      incr index
+    }
+    if { $taken < 19 } {
+      puts "plant: only $taken free spare inverters in $input"
+      exit 1
+    }
+    puts "plant: $taken free spare inverters given to the cap change"
+  }
+  threshold_one {
+    # the threshold's two low bits back on their A0 tie cells
+    lassign [find_instance $lines {^u_dispatch\.threshold\[0\]\$}] first_0 last_0 name_0
+    lassign [find_instance $lines {^u_dispatch\.threshold\[1\]\$}] first_1 last_1 name_1
+    regexp {\.D\(([^()]*)\)} [join [lrange $lines $first_0 $last_0] " "] -> net_0
+    regexp {\.D\(([^()]*)\)} [join [lrange $lines $first_1 $last_1] " "] -> net_1
+    set lines [connect_pin $lines $first_0 $last_0 D $net_1]
+    set lines [connect_pin $lines $first_1 $last_1 D $net_0]
+    puts "plant: $name_0 and $name_1 swap their D nets"
   }
   default {
     puts "plant: no fault of kind $kind"

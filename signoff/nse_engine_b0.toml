@@ -42,3 +42,18 @@ names = [
     "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
 ]
 reason = "no register takes write data above bit 22"
+
+# own checks, each shown to fail on a bad input planted in the copy's routed results
+[[fault]]
+name = "spare_overuse"
+build = "tclsh scripts/plant_netlist_fault.tcl spare_overuse build/flow/results/asap7/nse_engine/b0/6_final.v build/flow/results/asap7/nse_engine/b0/6_final.v"
+command = "make check-b0-spares"
+says = "FAIL b0_cap"
+needs = ["build/flow/results/asap7/nse_engine/b0/6_final.v"]
+
+[[fault]]
+name = "threshold_one"
+build = "tclsh scripts/plant_netlist_fault.tcl threshold_one build/flow/results/asap7/nse_engine/b0/6_final.v build/flow/results/asap7/nse_engine/b0/6_final.v"
+command = "make b0-equiv"
+says = "FAIL b0 equivalence"
+needs = ["build/flow/results/asap7/nse_engine/b0/6_final.v"]
