@@ -15,7 +15,9 @@ help:
 	@echo "make gds        clock trees, routing and the GDS (make cts, global-route, route)"
 	@echo "make check      the project's own checks"
 	@echo "make ci         what continuous integration runs"
-	@echo "make signoff    the whole flow to GDS, the sign-off run and the own checks"
+	@echo "make b0-gds     revision B0, the metal-only change of A0's routed database"
+	@echo "make handoff    the hand-off views of both revisions"
+	@echo "make signoff    both revisions to GDS, their sign-off runs, the own checks and the XOR"
 
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
@@ -30,7 +32,7 @@ PLACED_DEF := build/flow/results/asap7/nse_engine/base/3_place.odb.def
 .PHONY: signoff-function signoff-early ci
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
@@ -46,19 +48,33 @@ ci:
 # feed points of the chip's bumps for the static IR-drop check, from the routed power grid
 FINAL_DEF := build/flow/results/asap7/nse_engine/base/6_final.def
 
-.PHONY: bump-sources bump-sources-current signoff
+.PHONY: bump-sources bump-sources-current bump-sources-current-b0 signoff
 bump-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) signoff/nse_engine_bumps.toml
 
-# the committed feed points must be those of the layout being judged
+# the committed feed points must be those of the layouts being judged
+B0_FINAL_DEF := build/flow/results/asap7/nse_engine/b0/6_final.def
+
 bump-sources-current: $(FINAL_DEF)
 	mkdir -p build/signoff
 	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) build/signoff/nse_engine_bumps.toml
 	diff -q build/signoff/nse_engine_bumps.toml signoff/nse_engine_bumps.toml
 
-# the whole flow from the checkout to GDS, the sign-off command and the own checks
-signoff: gds bump-sources-current
+bump-sources-current-b0: $(B0_FINAL_DEF)
+	mkdir -p build/signoff
+	$(PYTHON) scripts/bump_sources.py $(B0_FINAL_DEF) build/signoff/nse_engine_b0_bumps.toml
+	diff -q build/signoff/nse_engine_b0_bumps.toml signoff/nse_engine_bumps.toml
+
+# both revisions from the checkout to GDS, the sign-off command on each, the
+# own checks, the XOR of the two GDS and the hand-off views
+SIGNOFF_B0_CONFIG := signoff/nse_engine_b0.toml
+SIGNOFF_ARGS ?=
+
+signoff: gds bump-sources-current b0-gds b0-synth bump-sources-current-b0
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/nse_engine || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
+	signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_b0 || status=1; \
+	$(MAKE) --no-print-directory check-b0 check-xor || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

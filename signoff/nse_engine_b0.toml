@@ -57,3 +57,10 @@ build = "tclsh scripts/plant_netlist_fault.tcl threshold_one build/flow/results/
 command = "make b0-equiv"
 says = "FAIL b0 equivalence"
 needs = ["build/flow/results/asap7/nse_engine/b0/6_final.v"]
+
+[[fault]]
+name = "xor_moved_cell"
+build = "python3 tests/faults/xor_moved_cell.py build/flow/results/asap7/nse_engine/b0/6_final.gds build/flow/results/asap7/nse_engine/b0/6_final.gds"
+command = "make check-xor"
+says = "layers outside metal differ"
+needs = ["build/flow/results/asap7/nse_engine/base/6_final.gds", "build/flow/results/asap7/nse_engine/b0/6_final.gds"]

@@ -1,0 +1,124 @@
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+A0_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_CHECK_TOOL ?= $(shell command -v openroad)
+HANDOFF_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+.PHONY: handoff handoff-a0 handoff-b0 check-xor
+
+# the revisions one after the other, to keep to the threads given
+.NOTPARALLEL: handoff
+handoff: handoff-a0 handoff-b0
+
+# sessions
+# the stock flow's run target gives each session the platform's file lists.
+# $(call handoff_session,TOOL,REVISION,SCRIPT,LOG,VARIABLES)
+handoff_session = start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(1) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(HANDOFF_DIR)/work/$(2)) NUM_CORES=$(HANDOFF_THREADS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/handoff_$(3).tcl RUN_LOG_NAME_STEM=$(4) $(5) > /dev/null \
+	|| { echo "FAIL handoff $(2) $(4): see $(HANDOFF_DIR)/work/$(2)/logs/asap7/nse_engine/base/$(4).log"; exit 1; }; \
+	echo "handoff $(2) $(4): $$(($$(date +%s) - start)) s"
+
+# $(call gds_xor,A,B,REPORT)
+gds_xor = $(HANDOFF_PYTHON) scripts/gds_xor.py $(1) $(2) $(3) --top nse_engine --layer-map $(HANDOFF_LAYER_MAP) \
+	--jobs $(HANDOFF_THREADS)
+
+# timing model constraints
+# write_timing_model counts the driving cell of the clock ports into every
+# arc, and the cells named are the slow corner's, so the model is written
+# from a copy of the functional constraints without them
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/nse_engine_func_model.sdc
+
+$(HANDOFF_MODEL_SDC): constraints/nse_engine_func.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@.tmp
+	! grep -q 'set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+# views of one revision
+# each revision's views are made by a make of their own, which takes the
+# revision's results folder on its command line, so that a folder set by an
+# include read after this one still holds.
+handoff-a0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=a0 HANDOFF_RESULTS=$(A0_RESULTS)
+
+handoff-b0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=b0 HANDOFF_RESULTS=$(B0_RESULTS) \
+	  HANDOFF_EXTRA=$(HANDOFF_DIR)/b0/gds_xor.txt
+
+ifdef HANDOFF_REVISION
+HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
+HANDOFF_WORK := $(HANDOFF_DIR)/work/$(HANDOFF_REVISION)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/nse_engine,.gds .v .lef _func.sdc _shift.sdc \
+	_slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: handoff-views
+handoff-views: $(HANDOFF_WORK)/check.txt $(HANDOFF_EXTRA)
+
+# the final database, netlist and constraints are written ahead of the GDS,
+# so the GDS stands for them all as a prerequisite
+$(HANDOFF_OUT)/nse_engine.gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_OUT)/nse_engine.v: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	test -s $(HANDOFF_RESULTS)/6_final.v
+	cp $(HANDOFF_RESULTS)/6_final.v $@
+
+$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_OUT)/nse_engine.lef: $(HANDOFF_RESULTS)/6_final.gds flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	test -s $(HANDOFF_RESULTS)/6_final.odb
+	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),abstract,abstract, \
+	  HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) HANDOFF_LEF=$(abspath $@).tmp)
+	mv $@.tmp $@
+
+# one session a corner, so that each model holds its own corner's delays
+$(HANDOFF_OUT)/nse_engine_%.lib $(HANDOFF_OUT)/nse_engine_%.spef: $(HANDOFF_RESULTS)/6_final.gds \
+		$(HANDOFF_MODEL_SDC) flow/handoff_views.tcl flow/config.mk
+	mkdir -p $(@D)
+	test -s $(HANDOFF_RESULTS)/6_final.odb
+	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),views,$*, \
+	  HANDOFF_CORNER=$* HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) HANDOFF_LIB=$(abspath $(HANDOFF_OUT)/nse_engine_$*.lib).tmp \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_OUT)/nse_engine_$*.spef).tmp)
+	mv $(HANDOFF_OUT)/nse_engine_$*.spef.tmp $(HANDOFF_OUT)/nse_engine_$*.spef
+	mv $(HANDOFF_OUT)/nse_engine_$*.lib.tmp $(HANDOFF_OUT)/nse_engine_$*.lib
+
+# every view read back by the open tools
+$(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	mkdir -p $(@D)
+	$(call handoff_session,$(HANDOFF_CHECK_TOOL),$(HANDOFF_REVISION),check,check, \
+	  HANDOFF_FOLDER=$(abspath $(HANDOFF_OUT)) HANDOFF_WORK=$(abspath $(@D)))
+	@grep '^PASS\|^FAIL' $(@D)/logs/asap7/nse_engine/base/check.log > $@.tmp
+	@$(HANDOFF_PYTHON) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell("nse_engine"); \
+	  box = top.dbbox() if top is not None and top.is_top() else None; \
+	  print(("PASS" if box else "FAIL") + f" gds: top cell nse_engine, {box} um")' \
+	  $(HANDOFF_OUT)/nse_engine.gds >> $@.tmp
+	@cat $@.tmp
+	@grep -qx 'handoff views: 10 passed, 0 failed' $(@D)/logs/asap7/nse_engine/base/check.log \
+	  && grep -q '^PASS gds' $@.tmp || { echo "FAIL handoff $(HANDOFF_REVISION) views"; exit 1; }
+	@mv $@.tmp $@
+
+# the metal-only revision against the first
+$(HANDOFF_DIR)/b0/gds_xor.txt: $(A0_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.gds scripts/gds_xor.py
+	mkdir -p $(@D)
+	$(call gds_xor,$(A0_RESULTS)/6_final.gds,$(HANDOFF_RESULTS)/6_final.gds,$@.tmp)
+	mv $@.tmp $@
+endif
+
+# XOR of any two layouts, read as they stand
+XOR_A ?= $(A0_RESULTS)/6_final.gds
+XOR_B ?= $(B0_RESULTS)/6_final.gds
+XOR_REPORT ?= $(HANDOFF_DIR)/work/gds_xor.txt
+
+check-xor:
+	mkdir -p $(dir $(XOR_REPORT))
+	$(call gds_xor,$(XOR_A),$(XOR_B),$(XOR_REPORT))
