@@ -26,6 +26,8 @@ BOUNDARY_RADII = [65535, 65534, 46341, 32768, 32767, 23170, 16384, 8191, 4096, 1
 BOUNDARY_QUERIES = 32
 BOUNDARY_PARTICLES = 6
 FULL_QUERIES = 8
+ISSUE_CHAIN_LENGTH = 64
+ISSUE_CHAIN_QUERIES = 32
 
 
 def hex_line(value, bits):
@@ -123,6 +125,53 @@ def stack_overflow_tree(rnd):
     return model.Tree(nodes, particles)
 
 
+def stack_depth_tree(rnd):
+    """Groups of eight nested 16 deep, each with its first child internal and the rest leaves.
+
+    Every walk fills the stack.  At depth 16 the first child is a box of one unit around
+    STACK_TRAP, whose push overflows, and the last child pushes its leaves in place.
+    """
+    center = (32768, 32768, 32768)
+    depth = model.STACK_DEPTH
+    group_first = [1 + 8 * k for k in range(depth + 2)]
+    nodes = [model.Node(center, 0, child_mask=0xFF, first_child=group_first[0])]
+    particles = []
+    ids = iter(model.unique_ids(rnd, 8 * 8 * (depth + 2)))
+
+    def leaf():
+        count = rnd.randrange(1, 6)
+        node = model.Node(center, 0, bucket_address=len(particles), bucket_count=count)
+        for _ in range(count):
+            particles.append(tuple(rnd.randrange(65536) for _ in range(3)) + (next(ids),))
+        return node
+
+    for level in range(depth - 1):
+        nodes.append(model.Node(center, 0, child_mask=0xFF, first_child=group_first[level + 1]))
+        nodes.extend(leaf() for _ in range(7))
+    nodes.append(model.Node(STACK_TRAP, 15, child_mask=0xFF, first_child=group_first[depth + 1]))
+    nodes.extend(leaf() for _ in range(6))
+    nodes.append(model.Node(center, 0, child_mask=0xFF, first_child=group_first[depth]))
+    nodes.extend(leaf() for _ in range(8))
+    nodes.extend(model.Node(center, 0) for _ in range(8))
+    tree = model.Tree(nodes, particles)
+    tree.check_size()
+    return tree
+
+
+def stack_depth_queries(tree, rnd):
+    """Queries that overflow at once, queries that overflow once h reaches the trap, and
+    queries that fill the stack and complete."""
+    queries = [(STACK_TRAP, rnd.randrange(0, 65536)) for _ in range(STACK_TRAP_QUERIES)]
+    for _ in range(STACK_TRAP_QUERIES):
+        offset = [rnd.randrange(2000, 6000) for _ in range(3)]
+        queries.append((tuple(t + o for t, o in zip(STACK_TRAP, offset)), rnd.randrange(200, 1500)))
+    while len(queries) < STACK_DEPTH_QUERIES:
+        query = interior_point(rnd)
+        if model.node_distance(model.Node(STACK_TRAP, 15), query) > 65535 ** 2:
+            queries.append((query, int(model.radius_for(tree, query, 64) * rnd.uniform(0.8, 1.2))))
+    return queries
+
+
 def walk_limit_tree(rnd):
     """Leaves that share buckets far from the queries, and small selector nodes.
 
@@ -160,6 +209,23 @@ def walk_limit_tree(rnd):
     return model.Tree(nodes, particles)
 
 
+def issue_chain_tree(length):
+    """Single-child nodes at every fourth address from the root, so every node lies in bank 0.
+
+    The addresses between them hold leaves that no walk reaches.
+    """
+    center = (32768, 32768, 32768)
+    nodes = [model.Node((0, 0, 0), 15) for _ in range(4 * length - 3)]
+    for k in range(length - 1):
+        nodes[4 * k] = model.Node(center, 0, child_mask=0x01, first_child=4 * (k + 1))
+    nodes[4 * (length - 1)] = model.Node(center, 0)
+    return model.Tree(nodes, [])
+
+
+STACK_TRAP = (12000, 9000, 15000)
+STACK_TRAP_QUERIES = 4
+STACK_DEPTH_QUERIES = 24
+STACK_FULL_WALK_NODES = 1 + 8 * (model.STACK_DEPTH + 1)
 WALK_LIMIT_SINGLE = (3000, 3000, 7000)
 WALK_LIMIT_GROUP = (7000, 5000, 1000)
 WALK_LIMIT_SPREAD = (1500, 6000, 4000)
@@ -457,6 +523,27 @@ def generate(folder):
     results = writer.expect("full_cap0", full, queries, CAP0)
     if any(r.count != 1024 or not r.cap for r in results):
         raise ValueError("full query without all particles")
+
+    # a full stack in every walk, beside walks that overflow it
+    rnd = random.Random(111)
+    stack = stack_depth_tree(rnd)
+    writer.tree("stack_depth", stack, model.load_beats(stack, rnd, interleave=True))
+    queries = stack_depth_queries(stack, rnd)
+    writer.queries("stack_depth", queries, rnd)
+    results = writer.expect("stack_depth", stack, queries, default)
+    trapped = 2 * STACK_TRAP_QUERIES
+    if ([(r.error, r.restarts > 0) for r in results[:trapped]]
+            != [(model.ERROR_STACK_OVERFLOW, False)] * STACK_TRAP_QUERIES + [(model.ERROR_STACK_OVERFLOW, True)] * STACK_TRAP_QUERIES
+            or any(r.error is not None or r.node_tests != STACK_FULL_WALK_NODES * len(r.walk_radii) for r in results[trapped:])):
+        raise ValueError("stack_depth queries miss the overflow or the full stack")
+
+    # node steps that all need bank 0, for the issue rotation
+    rnd = random.Random(110)
+    chain = issue_chain_tree(ISSUE_CHAIN_LENGTH)
+    writer.tree("issue_chain", chain, model.load_beats(chain, rnd, interleave=True))
+    queries = [(interior_point(rnd), rnd.randrange(32768, 65536)) for _ in range(ISSUE_CHAIN_QUERIES)]
+    writer.queries("issue_chain", queries, rnd)
+    writer.expect("issue_chain", chain, queries, default)
 
     writer.write("contents.txt", writer.summary)
 
