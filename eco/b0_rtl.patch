@@ -67,7 +67,7 @@ index 00a19e9..5774963 100644
  
  endmodule
 diff --git a/rtl/nse_dispatch.v b/rtl/nse_dispatch.v
-index 8e67ae2..3ade0c7 100644
+index 8e67ae2..aec36df 100644
 --- a/rtl/nse_dispatch.v
 +++ b/rtl/nse_dispatch.v
 @@ -11,6 +11,7 @@ module nse_dispatch #(
@@ -78,7 +78,7 @@ index 8e67ae2..3ade0c7 100644
      input  [NUM_LANES*8-1:0]     ctx_done,
  
      output reg                   query_ready,
-@@ -41,19 +42,34 @@ module nse_dispatch #(
+@@ -41,19 +42,36 @@ module nse_dispatch #(
      reg  [CONTEXTS-1:0] busy_q;
      reg  [CONTEXTS-1:0] choice;
  
@@ -91,14 +91,16 @@ index 8e67ae2..3ade0c7 100644
 +        threshold <= 6'd2;
 +    end
 +
-+    // acceptance rule, changed only while loading, when no query can be taken under
-+    // either rule. both registers settle to 0 during a core reset through the reset
-+    // of state, word and query_ready_seen.
++    // acceptance rule, changed only while loading or before the first configuration
++    // copy since the core reset, when no query can be taken under either rule. the
++    // second case covers a load that ends before that copy arrives. both registers
++    // settle to 0 during a core reset through the reset of state, word and
++    // query_ready_seen.
 +    reg late_accept;
 +    reg query_ready_late;
 +
 +    always @(posedge clk) begin
-+        if (state == LOADING)
++        if (state == LOADING || !config_received)
 +            late_accept <= late_select;
 +        query_ready_late <= query_ready_seen;
      end
@@ -117,7 +119,7 @@ index 8e67ae2..3ade0c7 100644
  
      assign load_accept = load_valid && load_ready_seen;
  
-@@ -69,8 +85,9 @@ module nse_dispatch #(
+@@ -69,8 +87,9 @@ module nse_dispatch #(
  
      // stream owner
      // a query taken in this cycle or the one before is not yet in busy_q, so draining

@@ -10,6 +10,7 @@ HOOK_DIR := $(dir $(DESIGN_CONFIG))
 export SYNTH_NETLIST_FILES = $(NETLIST_FILE)
 export SDC_FILE = $(CONSTRAINTS_FILE)
 export CONSTRAINTS_FILE
+export SHIFT_CONSTRAINTS_FILE
 
 # libraries
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -73,7 +74,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # routing and finishing
-# the stack macro has no layout, like the banks
-export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)global_route_report.tcl
+# hold is repaired again after the global route's repair, in the shift mode as
+# well. the stack macro has no layout, like the banks.
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)global_route_post.tcl
 export POST_FINAL_REPORT_TCL = $(HOOK_DIR)final_checks.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -3,6 +3,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/base
 NETLIST ?= build/synth/nse_engine.v
 CONSTRAINTS ?= constraints/nse_engine_func.sdc
+SHIFT_CONSTRAINTS ?= constraints/nse_engine_shift.sdc
 
 # the platform sets DONT_USE_CELLS outright, so the list is given on the
 # command line. it leaves out the platform's ban on scan flops and clock gates,
@@ -13,6 +14,7 @@ FLOW_THREADS ?= 8
 
 FLOW_RUN = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_THREADS) NETLIST_FILE=$(abspath $(NETLIST)) CONSTRAINTS_FILE=$(abspath $(CONSTRAINTS)) \
+	SHIFT_CONSTRAINTS_FILE=$(abspath $(SHIFT_CONSTRAINTS)) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -61,12 +63,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts
 	test -s $(FLOW_REPORTS)/4_cts_tree.rpt
 	sed -n '/before repair/,/^Clock/p;/after the tree, repair/,/^Clock/p' $(FLOW_REPORTS)/4_cts_tree.rpt
 
-# global routing, with repair on its parasitics. it stops on any overflow, so
-# detailed routing starts only from a clean global route.
+# global routing, with repair on its parasitics and a second hold repair in
+# the shift mode. it stops on any overflow, so detailed routing starts only
+# from a clean global route.
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_report.tcl flow/timing_report.tcl \
-		$(LAYOUT_GLOBAL_ROUTE_HOOK)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(SHIFT_CONSTRAINTS) flow/global_route_post.tcl \
+		flow/timing_report.tcl $(LAYOUT_GLOBAL_ROUTE_HOOK)
 	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_REPORTS)/[56]_*
 	$(FLOW_RUN) do-5_1_grt
 	$(FLOW_RUN) 5_1_grt.odb.def
