@@ -1,0 +1,260 @@
+===============================
+Tombua-NSE engine verification
+===============================
+
+The RTL of the engine is verified by one self-checking testbench,
+``nse_engine_tb``, which holds the engine once as ``dut`` and works only at its
+ports. It drives the query and load streams as the DMA does, takes the result
+stream as the host does and reads and writes the registers as an AHB-Lite
+master. Every expected result comes from the reference model, which gives each
+query's summary beat, the IDs of its neighbors and its exact node and particle
+test counts. The case generator builds the trees and queries, runs them through
+the model and writes the load beats, query beats and expected results that the
+testbench reads (``make cases``). The generated files are committed with the
+generator and are never edited by hand.
+
+Each run is one entry of the testbench's plusargs in the design description.
+The sign-off command builds the testbench once and runs it once for each entry,
+and a run passes when its last line is ``BENCH PASS``.
+
+Checks in every run
+===================
+
+The testbench changes the core inputs and samples the core outputs at the
+falling edge of ``clk_core``. It checks in every run:
+
+* Every summary beat against the model's, bit for bit, with the tag that the
+  testbench gave the query. The summary must follow exactly the expected
+  neighbor beats, each received once.
+* ``query_ready`` against the free-context count of the specification, section
+  Dispatch and loading. It must be 0 outside the query state and whenever every
+  context may still be held, and 1 in the query state whenever at least one
+  context is surely free.
+* ``load_ready`` exactly in the loading state, never with ``query_ready`` in the
+  same or in adjacent cycles, 0 in the two cycles after the last load beat, and
+  1 once a drain has no context busy and ``query_ready`` has been 0 for two
+  cycles.
+* ``result_valid`` and ``result_data`` held until the beat is taken, and
+  ``query_ready``, ``load_ready`` and ``result_valid`` at 0 during a core
+  reset.
+* The AHB-Lite outputs during a fabric reset, OKAY on every transfer, no wait
+  state except on a ``STATUS`` read, and a ``STATUS`` read within 64 fabric
+  cycles at the nominal core clock.
+* At the end of each part of a run, the eight counters against the model's
+  totals and ``STATUS`` against the expected sticky bits, free count and load
+  state.
+
+A run fails when work is pending and no beat has been transferred for 40,000
+core cycles, and after 500 us of simulated time.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - 128 typical queries on the uniform tree of 1,024 particles, with the
+       cycles per query, tests per query and issue efficiency measured from
+       the 24th to the 88th summary.
+   * - saturate
+     - ``result_ready`` held low: one query at a time with the free count read
+       from ``STATUS``, exactly 32 queries accepted, the result merge's
+       round-robin with every lane FIFO full, and releases under back-pressure.
+       Then the issue rotation on the chain tree (see Issue rotation).
+   * - stream_offsets
+     - A query and a load raised in the same cycle, and loads requested from 2
+       cycles before to 2 cycles after a query burst, with 0 or 4 queries in
+       flight, on two trees of 256 particles and with gaps between load beats.
+   * - radius
+     - The radius controller from ``h0`` at +3%, -3%, +20%, -20% and twice the
+       radius of 64 neighbors, on the uniform and on the clustered tree.
+   * - corrupt
+     - A tree whose child pointer loops back (walk-bound error), a group chain
+       20 deep (stack overflow), a tree of 40 particles with ``h`` clamped at
+       65535, a stack overflow in every context, the stack depth tree (see
+       Stack depth), and walks of exactly 2,048 tests and of more tests that end
+       at the bound.
+   * - ahb
+     - Reset values, ``CONFIG`` fields, transfers that must not write, a read in
+       the data phase of a write, SEQ transfers, HREADY held low by another
+       slave, transfer sizes, transfers around fabric resets, the sticky error
+       bits and their clear, and ``STATUS`` reads right behind writes at the
+       nominal core clock and at 7 ns.
+   * - core_reset
+     - Core resets in mid-traffic, in mid-load, during a snapshot and in each
+       cycle of a snapshot and of a configuration copy, and no query accepted
+       while the fabric clock is stopped after a core reset.
+   * - fabric_reset
+     - Fabric resets in each cycle of a configuration round with a write right
+       after, in each cycle of a snapshot, and the configuration back to its
+       defaults.
+   * - both_resets
+     - Core and fabric resets in mid-traffic, together and overlapping in four
+       orders.
+   * - config
+     - The same queries under six configurations (a window of 64 to 64, 20 to
+       40, 100 to 130, a restart cap of 0, an inverted window and the default),
+       particles and leaf boxes at exactly ``h²`` and ``h² + 1``, and summaries
+       with a count of 1,024.
+   * - backpressure
+     - 64 queries on the clustered tree with ``result_ready`` at 40%, gaps in
+       the query stream and gaps between load beats.
+
+Issue rotation
+--------------
+
+The chain tree has 64 nodes, each with a single child at the next fourth
+address, so that every node lies in node bank 0 and the last is a leaf with an
+empty bucket. Each query walks the chain three times. 192 queries are sent
+back to back, so all 32 contexts stay busy. Bank 0 reads one node per cycle, and
+under a fair rotation each busy context gets a node step every 32 cycles on
+average. The testbench therefore requires every summary within
+
+    64 · (node tests of the query) + 200 · (restarts + 2)
+
+core cycles of the query's transfer, which allows twice the fair share for
+each node test and, for each walk, the radius controller's 20 cycles for each
+of the lane's eight contexts. Every query of the chain tree makes 192 node tests
+in three walks, so its limit is 12,888 cycles. In the saturate run at commit
+df7d373 the longest summary latency was 9,237 cycles, 3,651 below the limit.
+A lane whose class-1 rotation restarts from context 0 keeps serving its low
+contexts while the stream lasts, and with mutant 100 the first summary over
+the limit came 34,871 cycles after its transfer. The limit is not a worst case
+derived from the issue policy, because a context that is dropped in class 3 in
+the cycle before its lane owns bank 0 misses that cycle.
+
+Stack depth
+-----------
+
+The stack depth tree nests 16 groups of eight nodes. In each group the first
+child is internal and the other seven are leaves of one to five particles, so
+every walk fills all 16 stack entries, spills and refills every entry below the
+two top flops and tests every leaf on its way back. At depth 16 the first child
+is a box of one unit around a trap point, whose push overflows, and the last
+child pushes its eight leaves in place of its group. Queries at the trap
+overflow in their first walk, queries offset from it by 2,000 to 6,000 units on
+each axis overflow once ``h`` has doubled past the distance, and the other 16
+queries complete with a full stack in every walk. A burst puts queries that
+overflow and queries that complete into alternate contexts of every lane, and
+a stream of 48 queries then reuses the contexts that overflowed. Every summary,
+neighbor set and counter is checked against the model.
+
+Coverage
+========
+
+The sign-off coverage check runs every testbench run on the RTL. The figures
+are from its run at commit df7d373.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Measure
+     - Required
+     - Reached
+     - Not reached
+   * - Lines
+     - 90%
+     - 99.4% (700 of 704)
+     - ``nse_dispatch.v`` line 90, ``nse_regport.v`` lines 135 to 137
+   * - Branches
+     - 90%
+     - 99.4% (318 of 320)
+     - the same two case items
+
+The lines not reached are the default items of the dispatch's state case and of
+the register port's ``STATUS`` read sequence. Both state registers are reset and
+only ever loaded with named states, so no input reaches these items.
+
+Mutants
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and a mutant is caught when a run fails or hangs. The figures
+are from its run at commit df7d373, in which mutant 100 failed the saturate run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Draw
+     - Required
+     - Caught
+     - Proved equivalent
+   * - All
+     - 85%
+     - 28 of 30 (93.3%)
+     - 1
+   * - Control
+     - 70%
+     - 19 of 20 (95.0%)
+     - 1
+
+Three mutants survive. By the reasoning below no test can catch the first
+two. The third needs a long run, which is left out for its cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 26
+     - Bit 9 of ``top0`` cleared in the cycle in which a context overflows its
+       stack.
+     - After an overflow the context issues no further test, and the only
+       node step that could update the stack is the one that overflowed.
+       ``top0`` is next written by the radius controller at the start of a
+       walk, before it is read. A core reset clears the depth, so ``top0`` is
+       not read before that write either. The change therefore reaches no
+       output, but the sign-off proof was undecided within its time limit.
+   * - 29
+     - ``top_last`` true also when the group's count of children left is 0.
+     - A group enters the stack with 1 to 8 children left (the root group, or
+       the population count of a non-zero child mask), and a group is advanced
+       only while it has at least 2. A count of 0 can appear only in a stale
+       ``top0``, after the last group has been popped or after a reset, and a
+       context with an empty stack issues no node step, so ``top_last`` is then
+       not used. As for mutant 26, the proof was undecided.
+   * - 110
+     - The carry into the high half of ``QUERIES_DONE`` lost.
+     - The carry is first needed at the 65,536th summary. A query holds the
+       radius controller of its lane for at least 22 cycles (19 at its start
+       and 3 when its count is accepted), so the four controllers need at
+       least 360,000 core cycles (400 us) for 65,536 queries. All runs
+       together simulate 931 us at commit df7d373. The gate-level runs of the
+       third run in the record Full sign-off of A0 simulated 3.3 us per
+       second, so each of them would take about two minutes longer.
+       ``NODE_TESTS`` passes 65,536 in the radius and config runs, and
+       ``PARTICLE_TESTS`` in five runs.
+
+Checks seen to fail
+===================
+
+Each check added for the issue rotation and the stack depth was run once
+against a copy of the RTL with a fault planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Fault
+     - Failure
+   * - Summary latency (saturate)
+     - Mutant 100, the class-1 mask of lane 2 moved in every cycle
+     - saturate: summary 34,871 cycles after its transfer, above 12,888
+   * - Stack depth (corrupt)
+     - A stack of 15 entries (``stack_full`` at a depth of 15)
+     - corrupt: a completing query's summary with the overflow error
+   * - Stack depth (corrupt)
+     - The last child at depth 16 overflowing instead of pushing in place
+     - corrupt: a completing query's summary with the overflow error
+   * - Stack depth (corrupt)
+     - The push that overflows spilled into entry 13 of the next context
+     - corrupt: a neighbor beat received twice for a completing query
