@@ -37,13 +37,14 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# continuous integration: function checks, synthesis through global placement,
-# equivalence of the synthesized netlist, constraints on the placed layout and
-# the floorplan targets
-CI_STEPS ?= signoff-function synth equiv place check-floorplan signoff-early
+# continuous integration: function checks, beside synthesis through global
+# placement, equivalence of the synthesized netlist, constraints on the placed
+# layout, the floorplan targets and the B0 patches applied to a copy
+CI_FUNCTION_STEPS ?= signoff-function
+CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree
 
 ci:
-	scripts/ci.sh $(CI_STEPS)
+	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
 # feed points of the chip's bumps for the static IR-drop check, from the routed power grid
 FINAL_DEF := build/flow/results/asap7/nse_engine/base/6_final.def
