@@ -133,9 +133,9 @@ check-faults: $(CHECK_CELLS)
 # each change takes
 B0_CHECK_RESULTS := build/flow/results/asap7/nse_engine/b0
 
-.PHONY: check-b0 check-b0-spares
+.PHONY: check-b0 check-b0-spares check-b0-race
 
-check-b0: check-b0-spares b0-equiv
+check-b0: check-b0-spares b0-equiv check-b0-race
 	$(CHECK_MAKE) check CHECK_RESULTS=$(B0_CHECK_RESULTS) CHECK_SYNTH_NETLIST=build/b0/synth/nse_engine.v \
 		CHECK_WORK=$(CHECK_DIR)/b0 CHECK_REVISION=b0
 
@@ -143,3 +143,16 @@ check-b0-spares:
 	@mkdir -p $(CHECK_DIR)/b0
 	@$(PYTHON) scripts/count_spares.py $(B0_CHECK_RESULTS)/6_final.v > $(CHECK_DIR)/b0/spares.txt; \
 		status=$$?; cat $(CHECK_DIR)/b0/spares.txt; exit $$status
+
+# a sticky-bit event and its clear in the same core cycle, which the ports
+# cannot place, forced on B0's RTL
+check-b0-race: $(CHECK_CELLS) $(B0_TREE)/design.json
+	@mkdir -p $(CHECK_DIR)/b0/race
+	@printf '%s\n' $(CHECK_CELLS) $(CHECK_MACROS) $(B0_TREE)/rtl/*.v $(B0_TREE)/tests/b0/sticky_race_tb.sv \
+	  > $(CHECK_DIR)/b0/race/files.f
+	@log=$(CHECK_DIR)/b0/race/run.log; \
+	timeout $(CHECK_TIMEOUT) $(call check_simulate,$(CHECK_DIR)/b0/race/files.f,sticky_race_tb,,$$log); \
+	status=$$?; \
+	grep '^PASS\|^FAIL' $$log; \
+	grep -q 'sticky race: 14 passed, 0 failed' $$log && test $$status -eq 0 \
+	  || { echo "FAIL sticky race: exit $$status, see $$log"; exit 1; }
