@@ -132,31 +132,80 @@ are spread over the block for metal-only changes.
 Hand-off views
 ==============
 
+``make handoff`` builds the views of both revisions into ``build/handoff/a0``
+and ``build/handoff/b0``. They are built, not committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 76
 
    * - View
      - Content
-   * - GDS
-     - The block's layout, merged with the standard cells and macros.
-   * - LEF
-     - The abstract: outline, signal pins by edge, ``VDD`` and ``VSS`` on M9,
-       and obstructions on M1 to M7 except the reserved M7 tracks.
-   * - Liberty
-     - Timing models at the slow, typical and fast corners, with the port
-       timing and the clock insertion delays.
-   * - Netlist
-     - The routed Verilog netlist with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed block.
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes.
+   * - ``nse_engine.gds``
+     - The block's layout, merged with the standard cells. The SRAM macros
+       have no layout in the kit and are left as their abstracts.
+   * - ``nse_engine.lef``
+     - The abstract: outline, the 433 signal pins by edge, ``VDD`` and ``VSS``,
+       and obstructions over the occupied layers.
+   * - ``nse_engine_slow.lib``, ``nse_engine_fast.lib``
+     - Timing models of the functional mode at the slow (SS) and fast (FF)
+       corners, each written in a session of its own from the functional
+       constraints without their driving cells, so that no arc counts the
+       driver of the clock ports.
+   * - ``nse_engine_slow.spef``, ``nse_engine_fast.spef``
+     - Parasitics of the routed block. The kit has one extraction model, so
+       both carry the same wires.
+   * - ``nse_engine.v``
+     - The routed netlist with the scan chains stitched.
+   * - ``nse_engine_func.sdc``, ``nse_engine_shift.sdc``
+     - The block's constraints by mode. Their port delays are counted from the
+       mean clock arrival at the port registers, through the sign-off
+       command's helper procedures that they source.
+   * - ``gds_xor.txt`` (B0 only)
+     - The XOR of the A0 and B0 GDS, layer by layer.
 
-Revision B0 is handed over with the same views and the XOR of the A0 and B0 GDS,
-which differs only on metal and via layers. Its pins, outline and LEF are those
-of A0. In B0 the host may select acceptance one cycle after ready, for the
-late-sampling DMA, through bit 22 of ``CONFIG``. The default remains the
+Every view is read back after it is written: pins against the netlist's
+ports, the same arcs at both corners, every output faster at the fast corner,
+parasitics on every loaded net, and both modes' constraints without a
+warning. The models hold the functional mode only, with the block's own
+derates included.
+
+Revisions
+=========
+
+A0 and B0 share the outline, the pins and their order, the placement of every
+cell, the clock tree and the power grid, so the LEF is the same and B0 drops
+into A0's place at the top. B0 differs from A0 in metal and vias on M1 to M7
+only. The XOR of the two GDS is empty on every other layer, and 12 metal and
+via layers differ (M2 to M7, V1 to V6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - A0
+     - B0
+   * - ``query_ready`` falls
+     - when no context would be free
+     - when fewer than two contexts would be free
+   * - ``CONFIG`` bit 22
+     - reads 0, writes ignored
+     - ``LATE_ACCEPT``, read and write
+   * - ``STATUS`` bit 2
+     - reads 0
+     - ``CAP``, sticky, write one to clear
+   * - Registers
+     - 15,118
+     - the same cells, four spare flops and one spare status flop in use
+   * - Input ``ahb_hwdata[22]``
+     - unread
+     - read, through a spare buffer
+
+In B0 the host may select acceptance one cycle after ready, for the
+late-sampling DMA, through ``CONFIG`` bit 22. The default remains the
 same-cycle handshake. The core takes a change of the bit only while a tree
 load is in progress, so the host writes the bit, and reads ``STATUS``, before
-the last beat of the load that precedes the queries it governs.
+the last beat of the load that precedes the queries it governs. The port
+timing of the two revisions differs only where the change rerouted nets; the
+timing models of each revision give its own figures.
