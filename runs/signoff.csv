@@ -26,17 +26,17 @@ nse_engine,bench_tests_per_query,824.6
 nse_engine,bench_window_end_ns,22252.4
 nse_engine,bench_window_start_ns,7198.4
 nse_engine,bench_workload_tests_per_query,812
-nse_engine,cell_area_um2,11488.5
+nse_engine,cell_area_um2,11488.9
 nse_engine,core_area_um2,43110
 nse_engine,cycles_per_query_at_800_tests,205.19
 nse_engine,die_area_um2,44945.3
 nse_engine,excepted_endpoints,656
 nse_engine,exceptions,20
-nse_engine,hold_slack_ns,0.007469
+nse_engine,hold_slack_ns,0.009542
 nse_engine,max_delays_ns,1.1111
 nse_engine,period_ns,1.1111
-nse_engine,power_mw,97.9474
-nse_engine,setup_slack_ns,0.058712
+nse_engine,power_mw,97.9558
+nse_engine,setup_slack_ns,0.058776
 nse_engine,synth_cells,66697
 nse_engine,timed_endpoints,62772
-nse_engine,wire_length_um,557020
+nse_engine,wire_length_um,557077
