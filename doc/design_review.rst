@@ -89,9 +89,12 @@ Review of the plan
      - The cap sticky bit lives in the core beside the error sticky bits. It is
        cleared through the configuration copy and read through the snapshot,
        both 32 bits wide in A0 with their spare bits kept.
-     - Testbench run ahb for the A0 sticky bits. B0 netlist simulation with
-       single cap events at every phase of ``clk_fabric``, a clear racing a new
-       event, and a gate count of at most 30.
+     - Testbench run ahb for the A0 sticky bits. In B0, run ahb sets the bit
+       by a capped query, holds it across further queries and clears it by
+       writing one, with the clear moved over 41 offsets across one cap event;
+       the race test places an event one cycle before, in and after the
+       clear's cycle. ``make check-b0-spares`` counts 12 spare cells for the
+       change.
    * - R7
      - B0 accepting a beat one cycle after ready loses a beat from the present
        DMA. Ready falls while the DMA waits and rises later, the DMA sees a
@@ -100,8 +103,11 @@ Review of the plan
      - B0 keeps the same-cycle handshake as its default and gains configuration
        bit 22, a bit kept in A0, which selects acceptance one cycle after
        ready.
-     - B0 netlist simulation with a same-cycle DMA and a late-sampling one,
-       random bubbles and releases, and a core reset in each cycle of a burst.
+     - B0 testbench run late_accept with a same-cycle and a late-sampling
+       source at two free contexts and at one, random bubbles and releases,
+       and run core_reset with a core reset in each cycle from 4 before to 11
+       after a burst, on the B0 RTL and, in the sign-off command's gate-level
+       check, on B0's routed netlist.
    * - R8
      - With ``rst_fabric_n`` behind a two-flop synchronizer, an AHB write in the
        first cycle after the reset was lost while the master saw OKAY. A low
@@ -157,8 +163,9 @@ Review of the revised architecture
      - High
      - Already in A0, ``query_ready`` stays low after a core reset until the
        first configuration copy has completed.
-     - Testbench run core_reset (no query accepted before the copy). B0 netlist
-       simulation with a core reset in each cycle of a burst.
+     - Testbench run core_reset (no query accepted before the copy). In B0,
+       run core_reset with late acceptance selected and a core reset in each
+       cycle of a burst, on the RTL and the routed netlist.
    * - R13
      - In a subdomain with too few particles ``h`` keeps doubling, and the
        16-bit value wraps to 0.
@@ -272,11 +279,12 @@ Review of the committed specification
        disagree on which cycle's ready counts, so one query is lost or
        accepted twice.
      - Medium
-     - Open, since B0 is not built. The plan for B0 is that the core applies
-       a change of bit 22 only while the dispatch is in ``LOADING``, and that
-       the host writes bit 22 before the last beat of a load.
-     - B0 netlist simulation in late mode with a fabric reset in mid-stream,
-       to come with the B0 change.
+     - The core applies a change of bit 22 only while the dispatch is in
+       ``LOADING`` (or before its first configuration copy, R31), and the host
+       writes bit 22 before the last beat of a load.
+     - B0 testbench run fabric_reset with late acceptance selected and 8
+       fabric resets in mid-stream, then a probe of the rule in force before
+       and after the next load, on the RTL and the routed netlist.
    * - R21
      - A ``CONFIG`` read whose address phase is the data phase of a ``CONFIG``
        write loads its read data at the edge that also writes the register,
@@ -424,6 +432,22 @@ Found in implementation
      - Four-state reset check on the final and synthesized netlists
        (``make check-xprop``), and testbench runs fabric_reset and
        both_resets at the minimum length.
+   * - R31
+     - In B0, with late acceptance selected, the fabric clock stopped across a
+       core reset and a tree reloaded at once, the load ends before the first
+       configuration copy since the reset. The copy then arrives in
+       ``QUERIES``, the core keeps the same-cycle rule while the source samples
+       late, and one query is taken twice.
+     - Medium
+     - Up to the first configuration copy since its reset, the core takes bit
+       22 as the word takes it at the same edge, so it takes the copy's bit
+       with the copy. ``query_ready`` is low all that time, so no query moves
+       under either rule, and the rule is right when ready first rises. One
+       more spare gate. A first fix that took the word's bit only while no
+       copy had arrived took the default and failed the same test.
+     - B0 testbench run core_reset with the fabric clock stopped, a core
+       reset and an immediate reload in late mode; it fails with the
+       ``LOADING``-only rule.
 
 Results
 =======

@@ -1033,10 +1033,12 @@ Query threshold and late acceptance
 
 ``CONFIG`` bit 22 (``LATE_ACCEPT``) is a fabric register, reset to 0 by a fabric
 reset, written and read back like the other ``CONFIG`` bits. It travels to the
-core as bit 22 of the configuration word. The core keeps its own copy, which
-takes bit 22 of the word in every cycle in which the dispatch is in
-``LOADING`` and holds it otherwise. A core reset returns it to 0 within the
-reset, through the reset of the dispatch state and of the configuration word.
+core as bit 22 of the configuration word. The core keeps its own copy. In
+every cycle in which the dispatch is in ``LOADING``, or the core has had no
+configuration copy since its reset, the copy takes bit 22 as the word takes it
+at the same edge, and otherwise it holds. A core reset returns it to 0 within
+the reset, through the reset of the dispatch state and of the configuration
+word.
 
 With the core's copy at 0 a query is transferred in cycle ``n`` when
 ``query_valid`` and ``query_ready`` are both 1 in cycle ``n``, as in A0. With it
@@ -1052,8 +1054,9 @@ A change of the rule takes effect only in ``LOADING``, when no query can be
 transferred under either rule. A fabric reset in mid-stream returns the fabric's
 bit 22 to 0, but the core keeps the late rule until the next load, so no query
 is lost or accepted twice. After a core reset, ``query_ready`` stays 0 until the
-first configuration copy has completed, and that copy arrives while the
-dispatch is in ``LOADING``, so the core takes the rule before it accepts a
+first configuration copy has completed, and the core takes bit 22 with that
+copy, also when the load has ended before the copy arrives (with
+``clk_fabric`` stopped, for example), so it has the rule before it accepts a
 query. The host writes bit 22, and reads ``STATUS`` so that the write has
 reached the core, before the last beat of a load.
 
@@ -1087,7 +1090,7 @@ Implementation
      - 2 spare flops
      - Spare group 14, ``clk_core``
    * - Transfer, acceptance and drain under the late rule
-     - 8 spare gates
+     - 9 spare gates
      - Spare group 13, beside the dispatch
    * - ``LATE_ACCEPT`` register, read-back and copy into the holding register
      - 1 spare flop, 7 spare gates
@@ -1100,6 +1103,6 @@ Implementation
      - 1 spare flop, 5 spare gates
      - Spare groups 12 and 16
 
-The first change takes 18 spare cells and the second 12, counted from B0's
+The first change takes 19 spare cells and the second 12, counted from B0's
 netlist by ``make check-b0-spares``. Both changes keep their flops on the scan
 chains they were stitched into in A0.

@@ -258,3 +258,67 @@ against a copy of the RTL with a fault planted.
    * - Stack depth (corrupt)
      - The push that overflows spilled into entry 13 of the next context
      - corrupt: a neighbor beat received twice for a completing query
+
+Revision B0
+===========
+
+B0's testbench is A0's with the patch ``eco/b0_testbench.patch``, which make
+applies to a copy of the tree together with the RTL patch. It runs every A0 run,
+with the checks that B0 changes (the ready threshold, ``STATUS`` bit 2,
+``CONFIG`` bit 22) following the specification's section Revision B0, and one
+more run, late_accept. The sign-off command runs it on B0's RTL and, at gate
+level, on B0's synthesized and routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Check
+   * - Threshold
+     - In every cycle ``query_ready`` is 1 with at most 30 contexts held and 0
+       with 31 or more. Run late_accept takes a same-cycle and a
+       late-sampling source to two free contexts (ready stays 1) and to one
+       (ready 0, nothing taken for 2,000 cycles); with ``query_valid`` held a
+       same-cycle source gets exactly 31 queries accepted and a late one 32.
+   * - Rule in force
+     - A probe raises ``load_valid`` in one cycle and ``query_valid`` in the
+       next, which only late acceptance takes. It runs before and after each
+       load, after bit 22 is written while queries stream, after 8 fabric
+       resets in mid-stream (run fabric_reset), after the host writes the bit
+       again, and after a core reset (run core_reset).
+   * - No query lost or taken twice
+     - The result checks of every run (tags in flight, neighbors received
+       once, the no-progress watchdog), with random bubbles and releases and
+       the stream owner offsets from -2 to +2 in late mode. Under late
+       acceptance ``load_ready`` never rises before ``query_ready`` has been 0
+       for three cycles, and ``query_ready`` never rises for a single cycle
+       unless ``load_valid`` cuts it.
+   * - Core reset in late mode
+     - A core reset in each cycle from 4 before to 11 after a 12-query burst,
+       and one with the fabric clock stopped and the tree reloaded at once
+       (review table, R31); the next load brings the late rule back without a
+       host write.
+   * - Cap sticky bit
+     - Set by a query that ends at the cap, held across queries inside the
+       window and across writes of 0, cleared by writing 1 while bit 1 stays;
+       the clear's write moves over 41 offsets across one cap event, and each
+       outcome must agree with the event's place against the clear and the
+       snapshot. ``CONFIG`` bit 22 reads back, also right behind its write,
+       and a fabric reset returns it to 0.
+   * - Event and clear in one cycle
+     - The ports cannot place this case, so ``tests/b0/sticky_race_tb.sv``
+       forces the events and the clear on B0's RTL one cycle before, in and
+       one cycle after the clear's cycle, for bits 0, 1 and 2
+       (``make check-b0-race``). An event in the clear's cycle wins.
+
+Each B0 check was seen to fail on a copy of the B0 RTL with one fault planted:
+the threshold back at 1, late acceptance applied outside ``LOADING``, the drain
+not extended in late mode, a same-cycle transfer counted under the late rule,
+bit 22 not carried to the core, ``CONFIG`` read-back without bit 22, the cap
+bit never set, without its reset or without its clear, a clear that wins over
+an event in its own cycle (the race test alone), and a clear held for a whole
+round. The core reset with the fabric clock stopped fails with the
+``LOADING``-only rule. The probe's own comparison and the sweep's two timing
+checks were not seen failing on their own, because a wrong rule shows first as
+a query lost or taken twice.

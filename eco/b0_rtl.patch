@@ -1,5 +1,5 @@
 diff --git a/rtl/nse_config_cdc.v b/rtl/nse_config_cdc.v
-index 00a19e9..5774963 100644
+index 00a19e9..893268a 100644
 --- a/rtl/nse_config_cdc.v
 +++ b/rtl/nse_config_cdc.v
 @@ -4,7 +4,8 @@ module nse_config_cdc (
@@ -56,18 +56,20 @@ index 00a19e9..5774963 100644
      end
  
      // a write is pending until a round loaded after it has been acknowledged
-@@ -127,7 +130,9 @@ module nse_config_cdc (
+@@ -127,7 +130,11 @@ module nse_config_cdc (
      assign cfg_window_hi = word[17:9];
      assign cfg_restart_cap = word[21:18];
      assign cfg_received = received;
-+    assign cfg_late_select = word[22];
++    // bit 22 as the word takes it at this edge, so that the dispatch can take the
++    // first copy since a core reset in the same cycle as the word
++    assign cfg_late_select = rst_core ? DEFAULT_WORD[22] : capture ? hold[22] : word[22];
      assign clear_bound = captured && word[24];
      assign clear_overflow = captured && word[25];
 +    assign clear_cap = captured && word[26];
  
  endmodule
 diff --git a/rtl/nse_dispatch.v b/rtl/nse_dispatch.v
-index 8e67ae2..aec36df 100644
+index 8e67ae2..ae2528e 100644
 --- a/rtl/nse_dispatch.v
 +++ b/rtl/nse_dispatch.v
 @@ -11,6 +11,7 @@ module nse_dispatch #(
@@ -91,11 +93,11 @@ index 8e67ae2..aec36df 100644
 +        threshold <= 6'd2;
 +    end
 +
-+    // acceptance rule, changed only while loading or before the first configuration
++    // acceptance rule, changed only while loading or up to the first configuration
 +    // copy since the core reset, when no query can be taken under either rule. the
-+    // second case covers a load that ends before that copy arrives. both registers
-+    // settle to 0 during a core reset through the reset of state, word and
-+    // query_ready_seen.
++    // second case covers a load that ends before that copy arrives, and takes bit
++    // 22 in the same cycle as the word. both registers settle to 0 during a core
++    // reset through the reset of state, word and query_ready_seen.
 +    reg late_accept;
 +    reg query_ready_late;
 +

@@ -99,7 +99,7 @@ set seen_n [net_of {u_dispatch.query_ready_seen$_DFF_P_} QN]
 set ready [net_of _111227_ C]
 set loading [net_of {u_snapshot_cdc.hold[5]$_DFF_P_} D]
 set not_received [net_of {u_config_cdc.received$_DFFE_PP_} QN]
-set word_22 [net_of _083431_ Y]
+set word_22_next [net_of {u_config_cdc.word[22]$_DFF_P_} D]
 set busy_none [net_of _096416_ A1]
 
 foreach spare {spare_14_flop_0 spare_14_flop_1 spare_13_inv_0 spare_13_inv_1 spare_13_inv_2
@@ -118,15 +118,16 @@ connect spare_14_flop_0 D b0_ready_seen
 connect spare_13_inv_1 A $late_n
 connect spare_13_inv_1 Y b0_ready_late_accept
 
-# late_accept takes configuration bit 22 while the dispatch is loading, or
-# before the first configuration copy since the core reset
+# late_accept takes configuration bit 22, as the word takes it at the same
+# edge, while the dispatch is loading and up to the first configuration copy
+# since the core reset
 connect spare_13_nor2_1 A $loading
 connect spare_13_nor2_1 B $not_received
 connect spare_13_nor2_1 Y b0_ready_rule_held
 connect spare_13_inv_2 A b0_ready_rule_held
 connect spare_13_inv_2 Y b0_ready_rule_open
 connect spare_13_ao22_0 A1 b0_ready_rule_open
-connect spare_13_ao22_0 A2 $word_22
+connect spare_13_ao22_0 A2 $word_22_next
 connect spare_13_ao22_0 B1 b0_ready_rule_held
 connect spare_13_ao22_0 B2 b0_ready_late_accept
 connect spare_13_ao22_0 Y b0_ready_late_next

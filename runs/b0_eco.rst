@@ -61,3 +61,16 @@ netlist with B0's RTL (the same netlist against A0's RTL is not equivalent),
 the scan shift through all 8 chains, the four-state reset check of the routed
 and synthesized netlists, and the layout targets with B0's spare share of
 2.34% given as a figure.
+
+Later rebuilds
+==============
+
+Two changes followed, each rebuilt by the same script on A0's database. A0
+gained the shift-mode hold repair (record make signoff from a clean checkout
+of A0), which keeps every A0 instance name, so the script applied unchanged.
+The review case R31 (a load that ends before the first configuration copy
+after a core reset) took one more spare gate: the change now takes 31 spare
+cells (19 and 12) in 102 pin moves and routes 68 nets again. The testbench case
+for R31 failed on the first fix, which loaded the word's bit while no copy had
+arrived and so took the default; the core now takes the bit as the word takes
+it at the same edge.
