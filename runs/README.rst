@@ -126,6 +126,52 @@ estimates.
      - 11,668
      - 137
      - Sign-off timing of the first layouts
+   * - 11
+     - final
+     - +53.0
+     - 0
+     - +10.0
+     - 82
+     - 0
+     - 11,668
+     - about 120
+     - make signoff from a clean checkout of A0
+   * - 12
+     - final
+     - +53.1
+     - 0
+     - +10.1
+     - 82
+     - 0
+     - 11,669
+     - 150
+     - make signoff from a clean checkout of A0 (hold by class)
+   * - B0-1
+     - final
+     - +53.0
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - 11,668
+     - 53 (from A0's database)
+     - B0 metal-only change
+   * - B0-2
+     - final
+     - +53.1
+     - 0
+     - +10.1
+     - not kept
+     - 0
+     - 11,669
+     - about 60 (from A0's database)
+     - B0 metal-only change
+
+Run 11 is the clean-checkout build of commit 3e8e8e4, whose DEF and netlist
+equal run 10's. Run 12 adds the shift-mode hold repair after the global route
+(5 buffers). B0-1 and B0-2 are the B0 change on runs 11 and 12; B0-2 also
+takes the rule for R31. Their router DRC counts are those of the change's own
+detailed route.
 
 Runs 1 to 3 used an earlier netlist (15,091 flops) and timed the two scan
 lockup paths between the clocks, which the functional constraints now bound as
