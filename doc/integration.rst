@@ -201,6 +201,11 @@ via layers differ (M2 to M7, V1 to V6).
    * - Input ``ahb_hwdata[22]``
      - unread
      - read, through a spare buffer
+   * - Functional constraints
+     - ``nse_engine_func.sdc``
+     - the same, and ``nse_engine_b0_func.sdc``: the core's copy of
+       configuration bit 22 loads from the holding register with the word,
+       under the same one-period bound and without a hold check
 
 In B0 the host may select acceptance one cycle after ready, for the
 late-sampling DMA, through ``CONFIG`` bit 22. The default remains the

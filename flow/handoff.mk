@@ -46,7 +46,7 @@ handoff-a0:
 
 handoff-b0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=b0 HANDOFF_RESULTS=$(B0_RESULTS) \
-	  HANDOFF_EXTRA=$(HANDOFF_DIR)/b0/gds_xor.txt
+	  HANDOFF_EXTRA=$(HANDOFF_DIR)/b0/gds_xor.txt HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_b0_func.sdc
 
 ifdef HANDOFF_REVISION
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
@@ -68,9 +68,10 @@ $(HANDOFF_OUT)/nse_engine.v: $(HANDOFF_RESULTS)/6_final.gds
 	test -s $(HANDOFF_RESULTS)/6_final.v
 	cp $(HANDOFF_RESULTS)/6_final.v $@
 
-$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc
+# B0's functional constraints add its own file to A0's
+$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA)
 	mkdir -p $(@D)
-	cp $< $@
+	cat $< $(if $(filter func,$*),$(HANDOFF_FUNC_SDC_EXTRA)) > $@
 
 $(HANDOFF_OUT)/nse_engine.lef: $(HANDOFF_RESULTS)/6_final.gds flow/handoff_abstract.tcl
 	mkdir -p $(@D)

@@ -10,6 +10,14 @@ synth = "$layout/1_2_yosys.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/nse_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nse_engine_shift.sdc"]
+
 [[allow]]
 what = "unread_input"
 names = [

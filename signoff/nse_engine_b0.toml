@@ -12,6 +12,15 @@ synth = "build/b0/synth/nse_engine.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# B0 adds the bound of its one new path from the configuration holding register
+[[mode]]
+name = "func"
+sdc = ["constraints/nse_engine_func.sdc", "constraints/nse_engine_b0_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nse_engine_shift.sdc"]
+
 [frozen]
 start = "$start/6_final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]

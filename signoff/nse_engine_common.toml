@@ -1,13 +1,5 @@
 # modes, ports, macros, crossings and allowances shared by revisions A0 and B0
 
-[[mode]]
-name = "func"
-sdc = ["constraints/nse_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nse_engine_shift.sdc"]
-
 # drivers and loads at every port, clocks included
 [[timing.port]]
 name = "*"
