@@ -1,0 +1,45 @@
+=====================================================
+make signoff of both revisions from a clean checkout
+=====================================================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 3115c37,
+with ``build/`` a link to an empty folder and 8 threads throughout. It built
+A0 from the RTL to GDS (synthesis, scan, floorplan, power grid, placement,
+spare cells, clock trees, routing with the shift-mode hold repair), then B0 from
+A0's final database by the change script, synthesized B0's patched RTL, checked
+the bump feed points of both layouts, and ran the sign-off command on A0 and
+its own checks:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 95 of the die's 475 windows; --seed draws others
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS nse_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Lock is not applicable in a clone that has no locked folder beside it, and
+record because the run wrote its figures. The layout is the same as in the
+whole A0 run on the build of commit 28f305d, with the same figures.
+
+The sign-off command then failed B0 on one path:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+     fail setup/func/SS: -0.16552 ns (at least 0), u_config_cdc.hold[22]$_DFF_P_/QN to
+       spare_14_flop_1/D; 1 of 31283 endpoints miss
+
+The change for review case R31 makes the core's copy of configuration bit 22
+load the word's next value, so it now reads the holding register of the fabric
+domain at the same edge as the word. The functional constraints bound the path
+from the holding register to the word by one core period with no hold check,
+but nothing covered the new destination, so the path was timed between the two
+asynchronous clocks as an ordinary one. Commit 6ee52d8 adds B0's own
+constraints file with the same bound for that path; the crossings check had
+passed it already as qualified by the synchronized request. The run was
+stopped, the clone moved to 6ee52d8 (which changes the constraints, the
+sign-off configurations and the hand-off rule only), and the B0 part of
+``make signoff`` ran again in the same build:
+``signoff run signoff/nse_engine_b0.toml -j 8 --record``, then
+``make check-b0 check-xor handoff``.
