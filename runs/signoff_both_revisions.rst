@@ -43,3 +43,45 @@ sign-off configurations and the hand-off rule only), and the B0 part of
 ``make signoff`` ran again in the same build:
 ``signoff run signoff/nse_engine_b0.toml -j 8 --record``, then
 ``make check-b0 check-xor handoff``.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS nse_engine_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   PASS b0_ready: 19 spare cells (at most 30), query_ready threshold and late acceptance
+   PASS b0_cap: 12 spare cells (at most 30), cap sticky status bit
+   PASS b0 equivalence: the routed netlist equals B0's RTL
+   PASS gds xor: 44 layers, 12 metal layers differ, none outside metal
+   signoff rc=0 checks rc=0 wall=4849
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - A0
+     - B0
+   * - Setup slack (SS)
+     - +58.8 ps
+     - +58.8 ps
+   * - Hold slack (FF)
+     - +9.5 ps
+     - +9.5 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 1.78%, 1.61%
+     - 1.77%, 1.61%
+   * - Power on the workload (estimate)
+     - 97.96 mW
+     - 98.09 mW
+   * - Cycles per 800 tests
+     - 205.2
+     - 205.7
+   * - Wall time of the sign-off part
+     - about 42 minutes
+     - 81 minutes, with the own checks, XOR and hand-off
+
+Release 1.0 is not cut from this run: its B0 part was rerun after a fix, and
+``signoff run --release`` has not run on either revision.
