@@ -158,16 +158,23 @@ and ``build/handoff/b0``. They are built, not committed.
    * - ``nse_engine.v``
      - The routed netlist with the scan chains stitched.
    * - ``nse_engine_func.sdc``, ``nse_engine_shift.sdc``
-     - The block's constraints by mode. Their port delays are counted from the
-       mean clock arrival at the port registers, through the sign-off
-       command's helper procedures that they source.
+     - The block's constraints by mode, written out resolved on the routed
+       block with both corners' parasitics: plain SDC that sources nothing.
+       Each port delay counts from the clock pin of the register whose arrival
+       is nearest the mean arrival of its clock at both corners
+       (``-reference_pin``), as the project's constraints define the port
+       budgets. The driving cells are named without a corner's library.
    * - ``gds_xor.txt`` (B0 only)
      - The XOR of the A0 and B0 GDS, layer by layer.
 
 Every view is read back after it is written: pins against the netlist's
 ports, the same arcs at both corners, every output faster at the fast corner,
 parasitics on every loaded net, and both modes' constraints without a
-warning. The models hold the functional mode only, with the block's own
+warning, with no ``source`` command and with their port delays against
+reference pins. The hand-off constraints of each mode are also held to the
+project's: on the routed block, with both corners loaded, the worst paths from
+every input and to every output (setup and hold, up to 200 a clock group) have
+the same end points and slack under both files. The models hold the functional mode only, with the block's own
 derates included.
 
 Revisions

@@ -55,7 +55,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/nse_engine,.gds .v .lef _func.sdc _s
 	_slow.lib _fast.lib _slow.spef _fast.spef)
 
 .PHONY: handoff-views
-handoff-views: $(HANDOFF_WORK)/check.txt $(HANDOFF_EXTRA)
+handoff-views: $(HANDOFF_WORK)/check.txt $(addprefix $(HANDOFF_WORK)/sdc_compare_,func.txt shift.txt) $(HANDOFF_EXTRA)
+
+# the project's constraints of a mode, and B0's own file in its functional mode
+handoff_sdc_sources = $(abspath constraints/nse_engine_$(1).sdc $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC_EXTRA)))
 
 # the final database, netlist and constraints are written ahead of the GDS,
 # so the GDS stands for them all as a prerequisite
@@ -68,10 +71,47 @@ $(HANDOFF_OUT)/nse_engine.v: $(HANDOFF_RESULTS)/6_final.gds
 	test -s $(HANDOFF_RESULTS)/6_final.v
 	cp $(HANDOFF_RESULTS)/6_final.v $@
 
-# B0's functional constraints add its own file to A0's
-$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA)
+# constraints by mode, resolved on the routed block at both corners so that
+# they read without the procedures that the project's constraints source;
+# B0's functional constraints add its own file to A0's. The driving cells are
+# named without the slow corner's library, so that they resolve at any corner.
+$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA) flow/handoff_sdc.tcl \
+		$(HANDOFF_OUT)/nse_engine_slow.spef $(HANDOFF_OUT)/nse_engine_fast.spef
 	mkdir -p $(@D)
-	cat $< $(if $(filter func,$*),$(HANDOFF_FUNC_SDC_EXTRA)) > $@
+	test -s $(HANDOFF_RESULTS)/6_final.odb
+	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),sdc,sdc_$*, \
+	  HANDOFF_MODE=$* HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \
+	  HANDOFF_SPEF_SLOW=$(abspath $(HANDOFF_OUT)/nse_engine_slow.spef) \
+	  HANDOFF_SPEF_FAST=$(abspath $(HANDOFF_OUT)/nse_engine_fast.spef) \
+	  HANDOFF_SDC_FILES="$(call handoff_sdc_sources,$*)" HANDOFF_SDC_OUT=$(abspath $@).tmp)
+	sed -E 's/^(set_driving_cell) -library [^ ]+ /\1 /' $@.tmp > $@.tmp2
+	! grep -q -- '-library' $@.tmp2
+	rm $@.tmp
+	mv $@.tmp2 $@
+
+# the hand-off constraints give every port path of the routed block the slack
+# that the project's constraints give it, setup and hold at both corners
+$(HANDOFF_WORK)/sdc_compare_%.txt: $(HANDOFF_OUT)/nse_engine_%.sdc flow/handoff_sdc_compare.tcl
+	mkdir -p $(@D)
+	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),sdc_compare,sdc_compare_$*_project, \
+	  HANDOFF_MODE=$* HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \
+	  HANDOFF_SPEF_SLOW=$(abspath $(HANDOFF_OUT)/nse_engine_slow.spef) \
+	  HANDOFF_SPEF_FAST=$(abspath $(HANDOFF_OUT)/nse_engine_fast.spef) \
+	  HANDOFF_SDC_FILES="$(call handoff_sdc_sources,$*)" HANDOFF_REPORT=$(abspath $(@D))/sdc_paths_$*_project.txt)
+	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),sdc_compare,sdc_compare_$*_handoff, \
+	  HANDOFF_MODE=$* HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \
+	  HANDOFF_SPEF_SLOW=$(abspath $(HANDOFF_OUT)/nse_engine_slow.spef) \
+	  HANDOFF_SPEF_FAST=$(abspath $(HANDOFF_OUT)/nse_engine_fast.spef) \
+	  HANDOFF_SDC_FILES=$(abspath $<) HANDOFF_REPORT=$(abspath $(@D))/sdc_paths_$*_handoff.txt)
+	@! grep -q ' 0 paths$$' $(@D)/sdc_paths_$*_project.txt || { echo "FAIL handoff $(HANDOFF_REVISION) $* constraints: a port side without paths"; exit 1; }
+	@lines=$$(grep -vc ' paths$$' $(@D)/sdc_paths_$*_project.txt); \
+	if cmp -s $(@D)/sdc_paths_$*_project.txt $(@D)/sdc_paths_$*_handoff.txt; then \
+	  echo "PASS handoff $(HANDOFF_REVISION) $* constraints: $$lines port paths with the project's slack" | tee $@.tmp; \
+	else \
+	  echo "FAIL handoff $(HANDOFF_REVISION) $* constraints: port paths differ from the project's constraints:"; \
+	  diff $(@D)/sdc_paths_$*_project.txt $(@D)/sdc_paths_$*_handoff.txt | head -10; exit 1; \
+	fi
+	@mv $@.tmp $@
 
 $(HANDOFF_OUT)/nse_engine.lef: $(HANDOFF_RESULTS)/6_final.gds flow/handoff_abstract.tcl
 	mkdir -p $(@D)

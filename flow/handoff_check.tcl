@@ -200,14 +200,25 @@ foreach mode {func shift} {
     define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner
   }
 }
+# a hand-off file stands alone: it sources nothing and calls none of the
+# procedures of the project's constraints, and its port budgets name their
+# reference registers
 foreach mode {func shift} {
   set_mode $mode
+  set file [open $folder/nse_engine_$mode.sdc]
+  set text [read $file]
+  close $file
+  set sourced [regexp -all -line {^\s*source\s} $text]
+  set procedures [regexp -all {mean_clock_arrival|at_mean_arrival|clock_tree_built} $text]
+  set referenced [regexp -all -line {^set_(input|output)_delay .*-reference_pin } $text]
   utl::teeStringBegin
   read_sdc $folder/nse_engine_$mode.sdc
   set warnings [warnings_of [utl::teeStringEnd]]
   set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-  result [expr {$clocks eq {clk_core clk_fabric} && $warnings == 0}] "$mode constraints" \
-    "clocks $clocks, $warnings warnings"
+  result [expr {$clocks eq {clk_core clk_fabric} && $warnings == 0 && $sourced == 0 && $procedures == 0
+                && $referenced > 0}] "$mode constraints" \
+    "clocks $clocks, $warnings warnings, $sourced source commands, $procedures calls of the project's procedures,\
+ $referenced port delays against a reference pin"
 }
 
 puts "handoff views: $passed passed, $failed failed"
