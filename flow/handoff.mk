@@ -75,7 +75,7 @@ $(HANDOFF_OUT)/nse_engine.v: $(HANDOFF_RESULTS)/6_final.gds
 # they read without the procedures that the project's constraints source;
 # B0's functional constraints add its own file to A0's. The driving cells are
 # named without the slow corner's library, so that they resolve at any corner.
-$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA) flow/handoff_sdc.tcl \
+$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA) flow/handoff_sdc.tcl flow/handoff_load.tcl \
 		$(HANDOFF_OUT)/nse_engine_slow.spef $(HANDOFF_OUT)/nse_engine_fast.spef
 	mkdir -p $(@D)
 	test -s $(HANDOFF_RESULTS)/6_final.odb
@@ -91,7 +91,7 @@ $(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC
 
 # the hand-off constraints give every port path of the routed block the slack
 # that the project's constraints give it, setup and hold at both corners
-$(HANDOFF_WORK)/sdc_compare_%.txt: $(HANDOFF_OUT)/nse_engine_%.sdc flow/handoff_sdc_compare.tcl
+$(HANDOFF_WORK)/sdc_compare_%.txt: $(HANDOFF_OUT)/nse_engine_%.sdc flow/handoff_sdc_compare.tcl flow/handoff_load.tcl
 	mkdir -p $(@D)
 	$(call handoff_session,$(LAYOUT_TOOL),$(HANDOFF_REVISION),sdc_compare,sdc_compare_$*_project, \
 	  HANDOFF_MODE=$* HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) \

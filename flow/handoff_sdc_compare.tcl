@@ -1,25 +1,7 @@
 # Port-path timing of the routed block under one set of constraints, for the
 # comparison of the hand-off constraints with the project's: the worst paths
 # from every input and to every output, setup and hold, at both corners.
-set mode $::env(HANDOFF_MODE)
-set corners {slow fast}
-
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
-  read_liberty $lib
-}
-read_db $::env(HANDOFF_DB)
-set_mode $mode
-foreach corner $corners {
-  read_spef -name $corner $::env(HANDOFF_SPEF_[string toupper $corner])
-}
-foreach corner $corners {
-  set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  define_scene ${mode}_$corner -mode $mode -liberty $libs -spef $corner
-}
-set ::clock_tree_built 1
-foreach sdc $::env(HANDOFF_SDC_FILES) {
-  read_sdc $sdc
-}
+source [file join [file dirname [info script]] handoff_load.tcl]
 
 set out [open $::env(HANDOFF_REPORT) w]
 foreach delay {max min} {

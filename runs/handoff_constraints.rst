@@ -9,7 +9,8 @@ The constraints of the hand-off (``make handoff``) were copies of the
 project's, which source the sign-off command's procedures for the port budgets
 (counted from the mean clock arrival at the registers). They are now written
 by a session on the routed block with both corners' parasitics loaded
-(``flow/handoff_sdc.tcl``): each budget becomes a delay against the clock pin
+(``flow/handoff_sdc.tcl``, which reads the block through
+``flow/handoff_load.tcl``): each budget becomes a delay against the clock pin
 of the register nearest the mean arrival (``-reference_pin``), and the file
 holds plain SDC commands. The driving cells lose the slow corner's library
 name, so that they resolve at either corner.
