@@ -194,8 +194,9 @@ are from its run at commit df7d373, in which mutant 100 failed the saturate run.
      - 19 of 20 (95.0%)
      - 1
 
-Three mutants survive. By the reasoning below no test can catch the first
-two. The third needs a long run, which is left out for its cost.
+Three mutants survive. The first two change no output of their lane, which
+the project's own proofs show (see Survivor proofs), so no test can catch them.
+The third needs a long run, which is left out for its cost.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +208,13 @@ two. The third needs a long run, which is left out for its cost.
    * - 26
      - Bit 9 of ``top0`` cleared in the cycle in which a context overflows its
        stack.
-     - After an overflow the context issues no further test, and the only
-       node step that could update the stack is the one that overflowed.
+     - After an overflow the context issues no further node step, and the
+       only one that could update the stack is the one that overflowed.
        ``top0`` is next written by the radius controller at the start of a
-       walk, before it is read. A core reset clears the depth, so ``top0`` is
-       not read before that write either. The change therefore reaches no
-       output, but the sign-off proof was undecided within its time limit.
+       walk, before it is read. A core reset empties the stack, so ``top0`` is
+       not read before that write either. The sign-off proof was undecided
+       within its time limit. Proved to change no output of the lane, record
+       Proofs of mutants 26 and 29.
    * - 29
      - ``top_last`` true also when the group's count of children left is 0.
      - A group enters the stack with 1 to 8 children left (the root group, or
@@ -220,7 +222,8 @@ two. The third needs a long run, which is left out for its cost.
        only while it has at least 2. A count of 0 can appear only in a stale
        ``top0``, after the last group has been popped or after a reset, and a
        context with an empty stack issues no node step, so ``top_last`` is then
-       not used. As for mutant 26, the proof was undecided.
+       not used. As for mutant 26, the sign-off proof was undecided. Proved to
+       change no output of the lane, record Proofs of mutants 26 and 29.
    * - 110
      - The carry into the high half of ``QUERIES_DONE`` lost.
      - The carry is first needed at the 65,536th summary. A query holds the
@@ -232,6 +235,44 @@ two. The third needs a long run, which is left out for its cost.
        second, so each of them would take about two minutes longer.
        ``NODE_TESTS`` passes 65,536 in the radius and config runs, and
        ``PARTICLE_TESTS`` in five runs.
+
+Survivor proofs
+===============
+
+``make check-survivors`` proves by k-induction that mutants 26 and 29 leave
+every output of their lane unchanged. Each of the four checks under
+``tests/formal`` is a SymbiYosys job, and the mutated contexts are copies of
+the RTL made by ``tests/formal/mutate.py``. The checks take the core reset in
+the first cycle, the same power-up state for both copies and the stack macro's
+model. The radius controller and the distance unit are cut, so that their
+outputs are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Statement
+   * - Context gate
+     - While the enable of the context's clock gate is low, no register of the
+       context changes, so the other checks hold the gate open.
+   * - Crossbar grant
+     - With four lanes every owned request is granted, as the specification,
+       section Lane issue policy, requires. It takes two lane properties that
+       the pair check proves.
+   * - Pair
+     - A mutated context beside the original in the lane, on the original's
+       inputs, gives the same outputs in every cycle, but ``node_address``
+       while ``node_ready`` is low. It assumes the crossbar grant.
+   * - View
+     - Two lanes whose contexts and other units agree on their outputs, with
+       the same exception, keep the same outputs and registers.
+
+A proof passes only as a complete k-induction, and each check also runs one
+planted fault that it must reject with a counterexample, in the same target.
+A node step of the context left in the last pipeline stage at power-up is the
+one case that the chain does not cover in full, and the record Proofs of
+mutants 26 and 29 gives the argument for it.
 
 Checks seen to fail
 ===================
