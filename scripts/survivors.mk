@@ -15,6 +15,8 @@ SURVIVOR_RUNS := \
 	crossbar_grant:shared_bank:FAIL \
 	survivor_pair:m26:PASS \
 	survivor_pair:m29:PASS \
+	survivor_pair:m26_lane1:PASS \
+	survivor_pair:m26_lane3:PASS \
 	survivor_pair:m26_open:FAIL \
 	survivor_pair:m29_bit1:FAIL \
 	lane_view:view26:PASS \
