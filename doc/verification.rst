@@ -263,7 +263,8 @@ outputs are free.
    * - Pair
      - A mutated context beside the original in the lane, on the original's
        inputs, gives the same outputs in every cycle, but ``node_address``
-       while ``node_ready`` is low. It assumes the crossbar grant.
+       while ``node_ready`` is low. It assumes the crossbar grant, and is
+       also run in lanes 1 and 3 for the lane properties.
    * - View
      - Two lanes whose contexts and other units agree on their outputs, with
        the same exception, keep the same outputs and registers.

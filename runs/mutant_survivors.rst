@@ -23,7 +23,7 @@ context (``nse_lane_context``):
        ``top_last`` is also true for a count of 0.
 
 Both are now proved to leave every output of their lane unchanged, by
-``make check-survivors`` at commit 0678ad2 (SymbiYosys 0.68 with Yices,
+``make check-survivors`` at commit d715f14 (SymbiYosys 0.68 with Yices,
 k-induction at depth 4 and 2 threads).
 
 Why the context alone is not enough
@@ -68,8 +68,10 @@ copies of ``rtl/nse_lane_context.v`` with the change applied by
        original's inputs gives the same value on every output in every cycle,
        except ``node_address`` while ``node_ready`` is low. The lane issues a
        node step of the context only with ``node_ready`` high. Both lane
-       properties that the crossbar grant check takes are proved here too.
-     - proved, 2 s each
+       properties that the crossbar grant check takes are proved here too,
+       and mutant 26's pair is also run in lanes 1 and 3 so that they hold
+       for all four lanes.
+     - proved, 2 to 3 s each
    * - View 26, view 29
      - Two copies of the lane from one power-up state, whose contexts,
        radius controller, distance unit and stack give the same outputs
@@ -160,21 +162,23 @@ reject it with a counterexample.
    * - Pair 26
      - bit 9 of ``top0`` cleared on a push that does not overflow
      - the copies' ``top0`` differ with a node step in flight, cycle 18
-       (47 s)
+       (44 s)
    * - Pair 29
      - ``top_left[1]`` stuck at 1 in the same comparison, so ``top_last`` is
        never true
-     - ``stack_index`` differs, cycle 10 (9 s)
+     - ``stack_index`` differs, cycle 10 (10 s)
    * - View
      - ``node_address`` of the context free also while ``node_ready`` is high
      - the issue logic's outputs to the contexts differ, cycle 0
 
-The whole target took 76 s and 104 MB::
+The whole target took 79 s and 105 MB::
 
-    PASS m26: proved by k-induction, 2 s
+    PASS m26: proved by k-induction, 3 s
     PASS m29: proved by k-induction, 2 s
-    PASS m26_open: rejected with a counterexample, 47 s
-    PASS m29_bit1: rejected with a counterexample, 9 s
+    PASS m26_lane1: proved by k-induction, 3 s
+    PASS m26_lane3: proved by k-induction, 2 s
+    PASS m26_open: rejected with a counterexample, 44 s
+    PASS m29_bit1: rejected with a counterexample, 10 s
     PASS view26: proved by k-induction, 5 s
     PASS view29: proved by k-induction, 5 s
 
@@ -182,7 +186,8 @@ Not done
 ========
 
 The proofs name lane 2, context 3 and lane 0, context 2, the places of the two
-mutants. They were not run for other places. No run showed the mutant's change
+mutants, and mutant 26's pair check also runs in context 3 of lanes 1 and 3.
+Other places were not run. No run showed the mutant's change
 being reached: a cover of the overflow that mutant 26 needs takes about 125
 cycles from reset and had reached only cycle 12 after 30 s, so it was stopped.
 The sign-off command's own verdict on the two mutants is unchanged by these
