@@ -37,10 +37,10 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# continuous integration: function checks, beside synthesis through global
+# continuous integration: function checks and the survivor proofs, beside synthesis through global
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets and the B0 patches applied to a copy
-CI_FUNCTION_STEPS ?= signoff-function
+CI_FUNCTION_STEPS ?= signoff-function check-survivors
 CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree
 
 ci:
