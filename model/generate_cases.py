@@ -28,6 +28,7 @@ BOUNDARY_PARTICLES = 6
 FULL_QUERIES = 8
 ISSUE_CHAIN_LENGTH = 64
 ISSUE_CHAIN_QUERIES = 32
+CARRY_QUERIES = 8
 
 
 def hex_line(value, bits):
@@ -544,6 +545,18 @@ def generate(folder):
     queries = [(interior_point(rnd), rnd.randrange(32768, 65536)) for _ in range(ISSUE_CHAIN_QUERIES)]
     writer.queries("issue_chain", queries, rnd)
     writer.expect("issue_chain", chain, queries, default)
+
+    # the cheapest query, for runs long enough to carry into the counters' high halves
+    rnd = random.Random(112)
+    root_leaf = model.Tree([model.Node((32768, 32768, 32768), 0)], [])
+    writer.tree("root_leaf", root_leaf, model.load_beats(root_leaf))
+    queries = [(interior_point(rnd), h0) for h0 in (0, 1, 65535)]
+    queries += [(tuple(rnd.randrange(0, 65536) for _ in range(3)), rnd.randrange(0, 65536))
+                for _ in range(CARRY_QUERIES - len(queries))]
+    writer.queries("counter_carry", queries, rnd)
+    results = writer.expect("counter_carry_open", root_leaf, queries, OPEN_WINDOW)
+    if any((r.node_tests, r.particle_tests, r.restarts, r.cap, r.error) != (2, 0, 0, 0, None) for r in results):
+        raise ValueError("counter_carry query not accepted at its first walk of one node")
 
     writer.write("contents.txt", writer.summary)
 
