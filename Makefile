@@ -40,7 +40,7 @@ signoff-early: place
 # continuous integration: function checks and the survivor proofs, beside synthesis through global
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets and the B0 patches applied to a copy
-CI_FUNCTION_STEPS ?= signoff-function check-survivors
+CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
 CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree
 
 ci:

@@ -104,6 +104,24 @@ Runs
      - 64 queries on the clustered tree with ``result_ready`` at 40%, gaps in
        the query stream and gaps between load beats.
 
+The sign-off bench lists eleven of these runs, and B0's testbench adds a
+twelfth, which is the most that the sign-off design check accepts. One more
+run, counter_carry, is therefore run by ``make check-counter-carry`` in the
+simulator on the RTL (and in CI), and not by the sign-off bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - counter_carry
+     - 65,536 queries on a tree whose root is a leaf with an empty bucket,
+       under a window of 0 to 511, so that each query ends after one node
+       test in each of its two walks. ``QUERIES_DONE`` and ``NODE_TESTS``
+       carry into their high halves, and every counter is then read against
+       the exact totals.
+
 Issue rotation
 --------------
 
@@ -196,7 +214,8 @@ are from its run at commit df7d373, in which mutant 100 failed the saturate run.
 
 Three mutants survive. The first two change no output of their lane, which
 the project's own proofs show (see Survivor proofs), so no test can catch them.
-The third needs a long run, which is left out for its cost.
+The third is caught by the counter_carry run, which the sign-off bench does
+not list.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +248,20 @@ The third needs a long run, which is left out for its cost.
      - The carry is first needed at the 65,536th summary. A query holds the
        radius controller of its lane for at least 22 cycles (19 at its start
        and 3 when its count is accepted), so the four controllers need at
-       least 360,000 core cycles (400 us) for 65,536 queries. All runs
-       together simulate 931 us at commit df7d373. The gate-level runs of the
-       third run in the record Full sign-off of A0 simulated 3.3 us per
-       second, so each of them would take about two minutes longer.
-       ``NODE_TESTS`` passes 65,536 in the radius and config runs, and
-       ``PARTICLE_TESTS`` in five runs.
+       least 360,448 core cycles for 65,536 queries. The counter_carry run
+       reaches that bound at 5.50 cycles per query and ends at 401 us of
+       simulated time, below the 500 us limit of a run. It takes about 10 s
+       in the simulator. It is not in the sign-off bench, whose list of runs
+       is full, so the sign-off draw still counts the mutant as a survivor.
+       With the carry held at 0 in counter 2, the run failed in the simulator
+       and in Verilator (``BENCH FAIL counter_carry: QUERIES_DONE: read
+       00000000 from 018, expected 00010000``). A sign-off mutant check of A0
+       with the run added to the bench's list caught 20 of 20 control mutants,
+       110 among them, but B0's design check then failed on 13 runs. And with the carry held at 0 in every counter
+       ``make check-counter-carry`` failed on ``NODE_TESTS``. No gate-level
+       run of it has been made; at the rate of the gate-level runs in the
+       record Full sign-off of A0 (3.3 us per second) it would take about two
+       minutes a start.
 
 Survivor proofs
 ===============

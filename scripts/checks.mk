@@ -27,7 +27,7 @@ $(CHECK_CELLS): $(CHECK_KIT_CELLS)
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $@.rvt >> $@; done
 	rm $@.rvt
 
-.PHONY: check check-scan check-xprop check-layout check-faults
+.PHONY: check check-scan check-xprop check-layout check-faults check-counter-carry
 
 # the checks read the routed results as they stand and build nothing of the layout
 check: check-scan check-xprop check-layout
@@ -156,3 +156,9 @@ check-b0-race: $(CHECK_CELLS) $(B0_TREE)/design.json
 	grep '^PASS\|^FAIL' $$log; \
 	grep -q 'sticky race: 14 passed, 0 failed' $$log && test $$status -eq 0 \
 	  || { echo "FAIL sticky race: exit $$status, see $$log"; exit 1; }
+
+# the run that carries QUERIES_DONE into its high half (65,536 queries), in
+# the simulator on the RTL; the sign-off bench's list of runs is full, since
+# B0 takes all twelve places
+check-counter-carry:
+	$(MAKE) --no-print-directory sim SIM_RUNS=counter_carry
