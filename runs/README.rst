@@ -167,7 +167,9 @@ estimates.
      - about 60 (from A0's database)
      - B0 metal-only change
 
-Run 11 is the clean-checkout build of commit 3e8e8e4, whose DEF and netlist
+The release run of commit 52e44f3 (record Release 1.0) rebuilt the DEF of
+runs 12 and B0-2 byte for byte, as did the clean-checkout run of commit
+3115c37. Run 11 is the clean-checkout build of commit 3e8e8e4, whose DEF and netlist
 equal run 10's. Run 12 adds the shift-mode hold repair after the global route
 (5 buffers). B0-1 and B0-2 are the B0 change on runs 11 and 12; B0-2 also
 takes the rule for R31. Their router DRC counts are those of the change's own
