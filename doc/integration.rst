@@ -133,7 +133,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both revisions into ``build/handoff/a0``
-and ``build/handoff/b0``. They are built, not committed.
+and ``build/handoff/b0``. They are built, not committed. The figures below are from the
+hand-off of the release run (record Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,9 @@ Revisions
 A0 and B0 share the outline, the pins and their order, the placement of every
 cell, the clock tree and the power grid, so the LEF is the same and B0 drops
 into A0's place at the top. B0 differs from A0 in metal and vias on M1 to M7
-only. The XOR of the two GDS is empty on every other layer, and 12 metal and
-via layers differ (M2 to M7, V1 to V6).
+only. In the release run (record Release 1.0) the XOR of the two GDS was
+empty on every other layer, and 12 metal and via layers differed (M2 to M7,
+V1 to V6).
 
 .. list-table::
    :header-rows: 1
