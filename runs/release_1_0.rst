@@ -99,3 +99,14 @@ What the run does not show
   29), which is not part of this run. 110 needs 65,536 queries.
 
 The check lines of the run are in ``runs/excerpts/release_1_0.txt``.
+
+After the release
+=================
+
+The survivor proofs, the counter_carry run and the regenerated B0 testbench
+patch came after the release commit. CI (``.ci/run``) from a clean clone of
+commit c145ad8 with an empty HOME passed 9 steps, 0 failed, in about 950 s,
+with the survivor proofs and the counter_carry run among them. On the same
+commit, ``signoff run signoff/nse_engine_b0.toml --only design,bench,coverage``
+on the patched tree passed (design 14 of 14, bench 16 of 16, coverage 3 of 3).
+Neither is a sign-off of that commit.
