@@ -1,5 +1,38 @@
 `include "lane_registers.svh"
 
+// one copy of the lane, its outputs packed as the checks compare them
+`define LANE_COPY(name, outputs) \
+  nse_lane #(.LANE(LANE)) name ( \
+    .clk               (clk), \
+    .rst               (rst), \
+    .scan_en           (scan_en), \
+    .cfg_window_lo     (cfg_window_lo), \
+    .cfg_window_hi     (cfg_window_hi), \
+    .cfg_restart_cap   (cfg_restart_cap), \
+    .ctx_load_valid    (ctx_load_valid), \
+    .ctx_load_index    (ctx_load_index), \
+    .ctx_load_query    (ctx_load_query), \
+    .phase             (phase), \
+    .req_grant         (req_grant), \
+    .rd_data           (rd_data), \
+    .res_credit        (res_credit), \
+    .ctx_done          (outputs[7:0]), \
+    .req_valid         (outputs[8]), \
+    .req_kind          (outputs[9]), \
+    .req_addr          (outputs[19:10]), \
+    .req_owned         (outputs[20]), \
+    .res_valid         (outputs[21]), \
+    .res_data          (outputs[85:22]), \
+    .ev_node_test      (outputs[86]), \
+    .ev_particle_test  (outputs[87]), \
+    .ev_conflict       (outputs[88]), \
+    .ev_restart        (outputs[89]), \
+    .ev_cap            (outputs[90]), \
+    .ev_error_bound    (outputs[91]), \
+    .ev_error_overflow (outputs[92]), \
+    .ev_query_done     (outputs[93]) \
+  );
+
 module lane_view #(
   parameter LANE = 0,
   parameter CONTEXT = 0
@@ -22,67 +55,9 @@ module lane_view #(
   wire [93:0] first_outputs;
   wire [93:0] second_outputs;
 
-  nse_lane #(.LANE(LANE)) u_first (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .cfg_window_lo     (cfg_window_lo),
-    .cfg_window_hi     (cfg_window_hi),
-    .cfg_restart_cap   (cfg_restart_cap),
-    .ctx_load_valid    (ctx_load_valid),
-    .ctx_load_index    (ctx_load_index),
-    .ctx_load_query    (ctx_load_query),
-    .phase             (phase),
-    .req_grant         (req_grant),
-    .rd_data           (rd_data),
-    .res_credit        (res_credit),
-    .ctx_done          (first_outputs[7:0]),
-    .req_valid         (first_outputs[8]),
-    .req_kind          (first_outputs[9]),
-    .req_addr          (first_outputs[19:10]),
-    .req_owned         (first_outputs[20]),
-    .res_valid         (first_outputs[21]),
-    .res_data          (first_outputs[85:22]),
-    .ev_node_test      (first_outputs[86]),
-    .ev_particle_test  (first_outputs[87]),
-    .ev_conflict       (first_outputs[88]),
-    .ev_restart        (first_outputs[89]),
-    .ev_cap            (first_outputs[90]),
-    .ev_error_bound    (first_outputs[91]),
-    .ev_error_overflow (first_outputs[92]),
-    .ev_query_done     (first_outputs[93])
-  );
+  `LANE_COPY(u_first, first_outputs)
 
-  nse_lane #(.LANE(LANE)) u_second (
-    .clk               (clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .cfg_window_lo     (cfg_window_lo),
-    .cfg_window_hi     (cfg_window_hi),
-    .cfg_restart_cap   (cfg_restart_cap),
-    .ctx_load_valid    (ctx_load_valid),
-    .ctx_load_index    (ctx_load_index),
-    .ctx_load_query    (ctx_load_query),
-    .phase             (phase),
-    .req_grant         (req_grant),
-    .rd_data           (rd_data),
-    .res_credit        (res_credit),
-    .ctx_done          (second_outputs[7:0]),
-    .req_valid         (second_outputs[8]),
-    .req_kind          (second_outputs[9]),
-    .req_addr          (second_outputs[19:10]),
-    .req_owned         (second_outputs[20]),
-    .res_valid         (second_outputs[21]),
-    .res_data          (second_outputs[85:22]),
-    .ev_node_test      (second_outputs[86]),
-    .ev_particle_test  (second_outputs[87]),
-    .ev_conflict       (second_outputs[88]),
-    .ev_restart        (second_outputs[89]),
-    .ev_cap            (second_outputs[90]),
-    .ev_error_bound    (second_outputs[91]),
-    .ev_error_overflow (second_outputs[92]),
-    .ev_query_done     (second_outputs[93])
-  );
+  `LANE_COPY(u_second, second_outputs)
 
   // both lanes power up alike
   reg start = 1'b1;
