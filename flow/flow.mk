@@ -1,6 +1,10 @@
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/base
+# a derivative runs in a variant folder of its own with its own settings file;
+# A0 is the flow's base variant
+FLOW_VARIANT_NAME ?= base
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(FLOW_VARIANT_NAME)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 NETLIST ?= build/synth/nse_engine.v
 CONSTRAINTS ?= constraints/nse_engine_func.sdc
 SHIFT_CONSTRAINTS ?= constraints/nse_engine_shift.sdc
@@ -12,7 +16,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
 FLOW_THREADS ?= 8
 
-FLOW_RUN = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+FLOW_RUN = $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	$(if $(filter-out base,$(FLOW_VARIANT_NAME)),FLOW_VARIANT=$(FLOW_VARIANT_NAME)) \
 	NUM_CORES=$(FLOW_THREADS) NETLIST_FILE=$(abspath $(NETLIST)) CONSTRAINTS_FILE=$(abspath $(CONSTRAINTS)) \
 	SHIFT_CONSTRAINTS_FILE=$(abspath $(SHIFT_CONSTRAINTS)) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
@@ -32,7 +37,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 # floorplan, scan flops, macros, taps and power grid
 # the netlist is copied in as if synthesis had run in the flow, and every
 # later stage is cleared, since make is told to leave those copies alone.
-$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk flow/floorplan.tcl \
+$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl \
 		flow/keep_registers.tcl flow/scan_swap.tcl flow/pdn.tcl flow/m7_reservation.tcl flow/parasitics.tcl
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -118,7 +123,7 @@ flow-step-%:
 	$(FLOW_RUN) $*
 
 # figures of the last run, for the table of runs
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nse_engine/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 
 run-summary:
 	$(PYTHON) flow/run_summary.py $(FLOW_LOGS) $(FLOW_REPORTS)

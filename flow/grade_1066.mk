@@ -1,0 +1,49 @@
+# speed grade 1066: B0's function at clk_core 0.9375 ns, a full-mask
+# derivative in A0's tile. Its sources are a copy of the tree with the patches
+# of eco/ and then the grade's own patches of grade/ applied; it is
+# synthesized at its own period and laid out in the flow variant g1066.
+G1066 := $(BUILD)/g1066
+G1066_TREE := $(G1066)/tree
+G1066_PATCHES := $(sort $(wildcard grade/*.patch))
+G1066_FUNC_SDC := constraints/nse_engine_1066_func.sdc
+G1066_SHIFT_SDC := constraints/nse_engine_1066_shift.sdc
+G1066_SYNTH := $(G1066)/synth
+G1066_NETLIST := $(G1066_SYNTH)/nse_engine.v
+G1066_CONFIG := flow/config_1066.mk
+G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=g1066 FLOW_CONFIG=$(G1066_CONFIG) \
+	NETLIST=$(G1066_NETLIST) CONSTRAINTS=$(G1066_FUNC_SDC) SHIFT_CONSTRAINTS=$(G1066_SHIFT_SDC)
+G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/g1066
+
+.PHONY: g1066-tree g1066-synth g1066-place g1066-cts g1066-global-route g1066-route g1066-gds g1066-step-%
+
+g1066-tree: $(G1066_TREE)/design.json
+
+$(G1066_TREE)/design.json: $(B0_PATCHES) $(G1066_PATCHES) $(B0_COPIED) scripts/relocate_design.py
+	rm -rf $(G1066_TREE)
+	mkdir -p $(G1066_TREE)
+	cp -r design.json rtl models tb tests $(G1066_TREE)/
+	for patch in $(B0_PATCHES) $(G1066_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(G1066_TREE) < $$patch || exit 1; done
+	$(PYTHON) scripts/relocate_design.py $@ $(G1066_TREE) --clock clk_core=0.9375 \
+		--flow-config $(G1066_CONFIG) --sdc $(G1066_FUNC_SDC)
+
+g1066-synth: $(G1066_TREE)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G1066_SYNTH) SYNTH_SDC=$(G1066_FUNC_SDC) \
+		SYNTH_RTL="$$(echo $(G1066_TREE)/rtl/*.v)"
+
+# each layout stage of the grade, as the flow's target of the same name
+g1066-place g1066-cts g1066-global-route g1066-route g1066-gds: g1066-%: g1066-synth
+	$(G1066_FLOW) $*
+
+g1066-step-%:
+	$(G1066_FLOW) flow-step-$*
+
+# the grade's path classes on a saved stage (3_place, 4_cts, 5_1_grt or
+# 6_final), written to the stage's reports as path_classes_STAGE.txt
+G1066_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/g1066
+
+g1066-classes-%:
+	$(G1066_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/path_classes_run.tcl RUN_LOG_NAME_STEM=classes_$* \
+		PATH_CLASSES_STAGE=$* PATH_CLASSES_LIB=$(CURDIR)/flow/path_classes.tcl \
+		PATH_CLASSES_FILE=$(G1066_REPORTS)/path_classes_$*.txt
+	cat $(G1066_REPORTS)/path_classes_$*.txt
