@@ -162,3 +162,9 @@ check-b0-race: $(CHECK_CELLS) $(B0_TREE)/design.json
 # B0 takes all twelve places
 check-counter-carry:
 	$(MAKE) --no-print-directory sim SIM_RUNS=counter_carry
+
+# the excerpt writer on sample logs: relative folders, no lock line, and a
+# failure on a log without a verdict or with a folder it cannot map
+.PHONY: check-excerpt
+check-excerpt:
+	bash tests/excerpt/test_excerpt.sh
