@@ -47,3 +47,33 @@ g1066-classes-%:
 		PATH_CLASSES_STAGE=$* PATH_CLASSES_LIB=$(CURDIR)/flow/path_classes.tcl \
 		PATH_CLASSES_FILE=$(G1066_REPORTS)/path_classes_$*.txt
 	cat $(G1066_REPORTS)/path_classes_$*.txt
+
+# the project's own checks on the grade's routed results: scan shift through
+# every chain, four-state reset of the final and synthesized netlists, the
+# layout targets (spares held to 2%), and equivalence of the routed netlist
+# with the grade's RTL
+G1066_CHECK = $(CHECK_MAKE) CHECK_RESULTS=$(G1066_RESULTS) CHECK_SYNTH_NETLIST=$(G1066_NETLIST) \
+	CHECK_WORK=$(CHECK_DIR)/g1066 CHECK_REVISION=g1066
+
+.PHONY: check-g1066 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv bump-sources-current-g1066
+
+check-g1066: check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
+
+check-g1066-scan check-g1066-xprop check-g1066-layout: check-g1066-%:
+	$(G1066_CHECK) check-$*
+
+g1066-equiv: $(G1066_TREE)/design.json
+	@mkdir -p $(G1066)
+	@if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(G1066_RESULTS)/6_final.v \
+		EQUIV_FINAL_RTL="$$(echo $(G1066_TREE)/rtl/*.v)" EQUIV_FINAL_DIR=$(G1066)/equiv > $(G1066)/equiv.log 2>&1; then \
+		echo "PASS g1066 equivalence: the routed netlist equals the grade's RTL (log $(G1066)/equiv.log)"; \
+	else \
+		echo "FAIL g1066 equivalence: the routed netlist is not proven equal to the grade's RTL (log $(G1066)/equiv.log)"; exit 1; \
+	fi
+
+# the grade has A0's power grid, so its feed points must equal the committed ones
+bump-sources-current-g1066:
+	test -s $(G1066_RESULTS)/6_final.def
+	mkdir -p build/signoff
+	$(PYTHON) scripts/bump_sources.py $(G1066_RESULTS)/6_final.def build/signoff/nse_engine_1066_bumps.toml
+	diff -q build/signoff/nse_engine_1066_bumps.toml signoff/nse_engine_bumps.toml

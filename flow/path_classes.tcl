@@ -46,7 +46,7 @@ proc path_class_of {start end} {
     return other
 }
 
-proc path_classes_report {file label {limit 150.0}} {
+proc path_classes_report {file label {limit 500.0}} {
     set classes [concat [dict keys $::path_classes] other]
     foreach class $classes {
         set worst($class) ""
