@@ -3,6 +3,10 @@ FLOW_WORK := $(CURDIR)/build/flow
 # A0 is the flow's base variant
 FLOW_VARIANT_NAME ?= base
 FLOW_CONFIG ?= flow/config.mk
+# further files that a variant's settings read at the floorplan
+FLOW_FLOORPLAN_INPUTS ?=
+# and at detailed routing
+FLOW_ROUTE_INPUTS ?=
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 NETLIST ?= build/synth/nse_engine.v
@@ -37,7 +41,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 # floorplan, scan flops, macros, taps and power grid
 # the netlist is copied in as if synthesis had run in the flow, and every
 # later stage is cleared, since make is told to leave those copies alone.
-$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOW_CONFIG) flow/floorplan.tcl \
+$(FLOW_RESULTS)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOW_CONFIG) $(FLOW_FLOORPLAN_INPUTS) flow/floorplan.tcl \
 		flow/keep_registers.tcl flow/scan_swap.tcl flow/pdn.tcl flow/m7_reservation.tcl flow/parasitics.tcl
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS)
 	mkdir -p $(FLOW_RESULTS)
@@ -84,7 +88,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(SHIFT_CONSTRAINTS) flow
 # detailed routing, filler cells, and the final database and DEF
 route: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb flow/final_checks.tcl flow/timing_report.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROUTE_INPUTS) flow/final_checks.tcl flow/timing_report.tcl
 	rm -f $(FLOW_RESULTS)/5_[23]_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
 	$(FLOW_RUN) route
 	$(FLOW_RUN) $(addsuffix .odb.def,$(filter-out 5_1_grt,$(ROUTE_STAGES)))

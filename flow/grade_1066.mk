@@ -10,7 +10,8 @@ G1066_SHIFT_SDC := constraints/nse_engine_1066_shift.sdc
 G1066_SYNTH := $(G1066)/synth
 G1066_NETLIST := $(G1066_SYNTH)/nse_engine.v
 G1066_CONFIG := flow/config_1066.mk
-G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=g1066 FLOW_CONFIG=$(G1066_CONFIG) \
+G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=g1066 FLOW_CONFIG=$(G1066_CONFIG) FLOW_FLOORPLAN_INPUTS=flow/pins_a0.tcl \
+	FLOW_ROUTE_INPUTS=flow/eco_hold.tcl \
 	NETLIST=$(G1066_NETLIST) CONSTRAINTS=$(G1066_FUNC_SDC) SHIFT_CONSTRAINTS=$(G1066_SHIFT_SDC)
 G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/g1066
 
@@ -55,9 +56,9 @@ g1066-classes-%:
 G1066_CHECK = $(CHECK_MAKE) CHECK_RESULTS=$(G1066_RESULTS) CHECK_SYNTH_NETLIST=$(G1066_NETLIST) \
 	CHECK_WORK=$(CHECK_DIR)/g1066 CHECK_REVISION=g1066
 
-.PHONY: check-g1066 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv bump-sources-current-g1066
+.PHONY: check-g1066 check-g1066-pins pins-a0 check-pins-a0 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv bump-sources-current-g1066
 
-check-g1066: check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
+check-g1066: check-g1066-pins check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
 
 check-g1066-scan check-g1066-xprop check-g1066-layout: check-g1066-%:
 	$(G1066_CHECK) check-$*
@@ -77,3 +78,31 @@ bump-sources-current-g1066:
 	mkdir -p build/signoff
 	$(PYTHON) scripts/bump_sources.py $(G1066_RESULTS)/6_final.def build/signoff/nse_engine_1066_bumps.toml
 	diff -q build/signoff/nse_engine_1066_bumps.toml signoff/nse_engine_bumps.toml
+
+# the grade's constraints and taps on its placed layout, before routing
+G1066_SIGNOFF_CONFIG := signoff/nse_engine_1066.toml
+
+.PHONY: g1066-signoff-early
+g1066-signoff-early: g1066-place
+	signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(G1066_RESULTS)/3_place.odb.def --out build/signoff/g1066_early
+
+# A0's pins, which the grade's floorplan places (flow/pins_a0.tcl, written
+# from A0's final DEF by make pins-a0); check-pins-a0 holds the committed
+# file to A0's layout, and check-g1066-pins the grade's routed pins to A0's
+A0_FINAL_DEF := $(FLOW_WORK)/results/asap7/nse_engine/base/6_final.def
+
+pins-a0:
+	test -s $(A0_FINAL_DEF)
+	$(PYTHON) scripts/pin_placement.py write $(A0_FINAL_DEF) flow/pins_a0.tcl
+
+check-pins-a0:
+	@test -s $(A0_FINAL_DEF) || { echo "FAIL pins_a0: $(A0_FINAL_DEF) is missing"; exit 1; }
+	@mkdir -p $(G1066)
+	@$(PYTHON) scripts/pin_placement.py write $(A0_FINAL_DEF) $(G1066)/pins_a0.tcl
+	@cmp -s $(G1066)/pins_a0.tcl flow/pins_a0.tcl && echo "PASS pins_a0: the committed pin commands are A0's" \
+		|| { echo "FAIL pins_a0: flow/pins_a0.tcl differs from A0's final DEF"; exit 1; }
+
+check-g1066-pins:
+	@test -s $(A0_FINAL_DEF) -a -s $(G1066_RESULTS)/6_final.def \
+		|| { echo "FAIL pins: A0's or the grade's final DEF is missing"; exit 1; }
+	@$(PYTHON) scripts/pin_placement.py compare $(A0_FINAL_DEF) $(G1066_RESULTS)/6_final.def
