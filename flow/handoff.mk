@@ -5,17 +5,23 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_CHECK_TOOL ?= $(shell command -v openroad)
 HANDOFF_LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-.PHONY: handoff handoff-a0 handoff-b0 check-xor
+# the stem of the project's constraints of a revision, whose files are
+# constraints/STEM_func.sdc and constraints/STEM_shift.sdc
+HANDOFF_SDC_BASE ?= nse_engine
+# the flow settings that the sessions read
+HANDOFF_CONFIG ?= flow/config.mk
+
+.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 check-xor
 
 # the revisions one after the other, to keep to the threads given
 .NOTPARALLEL: handoff
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-g1066
 
 # sessions
 # the stock flow's run target gives each session the platform's file lists.
 # $(call handoff_session,TOOL,REVISION,SCRIPT,LOG,VARIABLES)
 handoff_session = start=$$(date +%s); \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(1) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(1) DESIGN_CONFIG=$(CURDIR)/$(HANDOFF_CONFIG) \
 	  WORK_HOME=$(abspath $(HANDOFF_DIR)/work/$(2)) NUM_CORES=$(HANDOFF_THREADS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/handoff_$(3).tcl RUN_LOG_NAME_STEM=$(4) $(5) > /dev/null \
 	|| { echo "FAIL handoff $(2) $(4): see $(HANDOFF_DIR)/work/$(2)/logs/asap7/nse_engine/base/$(4).log"; exit 1; }; \
@@ -29,9 +35,9 @@ gds_xor = $(HANDOFF_PYTHON) scripts/gds_xor.py $(1) $(2) $(3) --top nse_engine -
 # write_timing_model counts the driving cell of the clock ports into every
 # arc, and the cells named are the slow corner's, so the model is written
 # from a copy of the functional constraints without them
-HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/nse_engine_func_model.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/$(HANDOFF_SDC_BASE)_func_model.sdc
 
-$(HANDOFF_MODEL_SDC): constraints/nse_engine_func.sdc
+$(HANDOFF_MODEL_SDC): constraints/$(HANDOFF_SDC_BASE)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@.tmp
 	! grep -q 'set_driving_cell' $@.tmp
@@ -48,6 +54,12 @@ handoff-b0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=b0 HANDOFF_RESULTS=$(B0_RESULTS) \
 	  HANDOFF_EXTRA=$(HANDOFF_DIR)/b0/gds_xor.txt HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_b0_func.sdc
 
+# the speed grade is a full-mask derivative with constraints of its own, so
+# its views take them in both modes and its layout has no XOR against A0's
+handoff-g1066:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=g1066 HANDOFF_RESULTS=$(G1066_RESULTS) \
+	  HANDOFF_SDC_BASE=nse_engine_1066 HANDOFF_CONFIG=$(G1066_CONFIG)
+
 ifdef HANDOFF_REVISION
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
 HANDOFF_WORK := $(HANDOFF_DIR)/work/$(HANDOFF_REVISION)
@@ -58,7 +70,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/nse_engine,.gds .v .lef _func.sdc _s
 handoff-views: $(HANDOFF_WORK)/check.txt $(addprefix $(HANDOFF_WORK)/sdc_compare_,func.txt shift.txt) $(HANDOFF_EXTRA)
 
 # the project's constraints of a mode, and B0's own file in its functional mode
-handoff_sdc_sources = $(abspath constraints/nse_engine_$(1).sdc $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC_EXTRA)))
+handoff_sdc_sources = $(abspath constraints/$(HANDOFF_SDC_BASE)_$(1).sdc $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC_EXTRA)))
 
 # the final database, netlist and constraints are written ahead of the GDS,
 # so the GDS stands for them all as a prerequisite
@@ -73,9 +85,10 @@ $(HANDOFF_OUT)/nse_engine.v: $(HANDOFF_RESULTS)/6_final.gds
 
 # constraints by mode, resolved on the routed block at both corners so that
 # they read without the procedures that the project's constraints source;
-# B0's functional constraints add its own file to A0's. The driving cells are
-# named without the slow corner's library, so that they resolve at any corner.
-$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/nse_engine_%.sdc $(HANDOFF_FUNC_SDC_EXTRA) flow/handoff_sdc.tcl flow/handoff_load.tcl \
+# B0's functional constraints add its own file to A0's, and the speed grade
+# has files of its own. The driving cells are named without the slow corner's
+# library, so that they resolve at any corner.
+$(HANDOFF_OUT)/nse_engine_%.sdc: constraints/$(HANDOFF_SDC_BASE)_%.sdc $(HANDOFF_FUNC_SDC_EXTRA) flow/handoff_sdc.tcl flow/handoff_load.tcl \
 		$(HANDOFF_OUT)/nse_engine_slow.spef $(HANDOFF_OUT)/nse_engine_fast.spef
 	mkdir -p $(@D)
 	test -s $(HANDOFF_RESULTS)/6_final.odb
