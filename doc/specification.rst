@@ -1106,3 +1106,88 @@ Implementation
 The first change takes 19 spare cells and the second 12, counted from B0's
 netlist by ``make check-b0-spares``. Both changes keep their flops on the scan
 chains they were stitched into in A0.
+
+Speed grade 1066
+================
+
+The speed grade 1066 (``nse_engine_1066``) is a full-mask derivative of the
+released block for a product that pairs the engine with LPDDR5X-8533: its
+``clk_core`` is that memory's command clock, 8,533 MT/s over eight, 1,066.7 MHz
+(a period of 0.9375 ns). It carries B0's function, sits in A0's tile and is
+synthesized and laid out anew.
+
+The same as B0
+--------------
+
+- The function: A0's RTL with B0's RTL change (section Revision B0), now built
+  as logic rather than in spare cells. ``T`` is 2, ``CONFIG`` bit 22 selects
+  late acceptance as in B0, and ``STATUS`` bit 2 is the cap sticky bit. The
+  register map, the streams, the walk, the result order and every error case
+  are B0's.
+- The ports, their names, widths, sides and order, the outline (die 244.80 x
+  183.60 um), the 12 SRAM macros and their places, the power grid with its M7
+  reservation (one M7 track in three free), and the routing layers M1 to M7.
+- Four lanes, eight contexts a lane, and the 8-cycle node step with no stage
+  added. Throughput in core cycles is held to the same goal: at most 220
+  cycles for a query of 800 tests.
+- ``clk_fabric`` at 2.0 ns, both clocks at 10 ns in the shift mode, and the
+  setup uncertainty of 33 ps (``clk_core``) and 60 ps (``clk_fabric``) and
+  hold uncertainty of 8 ps.
+- Spare groups of at least 2% of the instances, mixed, with scan flops on
+  clock leaves and chains, every logic instance within 25 um of a group, for
+  the grade's own later metal changes; 8 scan chains within 10% of each
+  other.
+
+Clock and port timing
+---------------------
+
+The port budgets are the requirements' figures, unscaled: the top's flops,
+drivers, repeaters and wires at these ports take the same time at the faster
+clock. The time inside the block shrinks by the 173.6 ps of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Budget outside
+     - Time inside at 1111.1 ps
+     - Time inside at 937.5 ps
+   * - ``query_valid``, ``query_data``
+     - input 445 ps
+     - 633 ps
+     - 459.5 ps
+   * - ``query_ready``, ``load_ready``
+     - output 500 ps
+     - 578 ps
+     - 404.5 ps
+   * - ``load_valid``, ``load_data``, ``result_ready``
+     - input 500 ps
+     - 578 ps
+     - 404.5 ps
+   * - ``result_valid``, ``result_data``
+     - output 610 ps
+     - 468 ps
+     - 294.5 ps
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 500 ps each way
+     - 578 ps
+     - 404.5 ps
+   * - ``ahb_*``, ``rst_fabric_n``
+     - 1.0 ns each way
+     - 940 ps
+     - 940 ps
+
+The crossings keep their scheme, with bounds of one core period, now
+937.5 ps: the asynchronous ``rst_core_n`` into the first synchronizer flop,
+each handshake's request and acknowledge into their synchronizers, the
+configuration holding register into the core's word and into the dispatch's
+copy of bit 22 (``late_accept``), and the snapshot holding register into the
+fabric's copies. Each bound still leaves a core period to spare, since the
+core takes the word two core clocks after the first synchronizer stage.
+
+Power
+-----
+
+The static IR-drop limit stays at 2.5% per rail. The macros' powers scale with
+the clock: 4.74 mW for each bank and 2.37 mW for each stack.
