@@ -166,6 +166,42 @@ estimates.
      - 11,669
      - about 60 (from A0's database)
      - B0 metal-only change
+   * - G-1
+     - final
+     - +23.7
+     - 0
+     - +6.5
+     - 10 over derated
+     - 0
+     - 11,702
+     - 148 (from the netlist)
+     - Speed grade 1066 closure
+   * - G-2
+     - final
+     - +27.5
+     - 0
+     - -0.4
+     - 23 over derated
+     - 0
+     - 11,709
+     - 153 (from the netlist)
+     - Speed grade 1066 closure
+   * - G-3
+     - final
+     - +27.5
+     - 0
+     - +10.2
+     - 23 over derated
+     - 0
+     - 11,710
+     - 172 (from the netlist)
+     - Speed grade 1066 closure
+
+Runs G-1 to G-3 are the speed grade 1066 (``make g1066-gds``, variant
+g1066), all from one netlist synthesized at 0.9375 ns: G-1 with A0's pin
+regions and the released flow unchanged, G-2 with A0's pins, G-3 with A0's
+pins and the hold ECO after detailed routing; their slack is read against the
+grade's period.
 
 The release run of commit 52e44f3 (record Release 1.0) rebuilt the DEF of
 runs 12 and B0-2 byte for byte, as did the clean-checkout run of commit

@@ -40,6 +40,47 @@ nse_engine,setup_slack_ns,0.058776
 nse_engine,synth_cells,66697
 nse_engine,timed_endpoints,62772
 nse_engine,wire_length_um,557077
+nse_engine_1066,bench_cycles_per_800_tests,205.7
+nse_engine_1066,bench_cycles_per_query,212.1
+nse_engine_1066,bench_issue_efficiency,0.972
+nse_engine_1066,bench_radius_clustered_minus20_cycles_per_query,571.6
+nse_engine_1066,bench_radius_clustered_minus20_restarts_per_query,3
+nse_engine_1066,bench_radius_clustered_minus3_cycles_per_query,1007.2
+nse_engine_1066,bench_radius_clustered_minus3_restarts_per_query,5.19
+nse_engine_1066,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine_1066,bench_radius_clustered_plus20_restarts_per_query,5.12
+nse_engine_1066,bench_radius_clustered_plus3_cycles_per_query,604.7
+nse_engine_1066,bench_radius_clustered_plus3_restarts_per_query,3.75
+nse_engine_1066,bench_radius_clustered_times2_cycles_per_query,437.9
+nse_engine_1066,bench_radius_clustered_times2_restarts_per_query,1
+nse_engine_1066,bench_radius_uniform_minus20_cycles_per_query,515.9
+nse_engine_1066,bench_radius_uniform_minus20_restarts_per_query,3
+nse_engine_1066,bench_radius_uniform_minus3_cycles_per_query,939.4
+nse_engine_1066,bench_radius_uniform_minus3_restarts_per_query,3.12
+nse_engine_1066,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine_1066,bench_radius_uniform_plus20_restarts_per_query,4.44
+nse_engine_1066,bench_radius_uniform_plus3_cycles_per_query,499.4
+nse_engine_1066,bench_radius_uniform_plus3_restarts_per_query,3.56
+nse_engine_1066,bench_radius_uniform_times2_cycles_per_query,458.9
+nse_engine_1066,bench_radius_uniform_times2_restarts_per_query,1
+nse_engine_1066,bench_tests_per_query,824.7
+nse_engine_1066,bench_window_end_ns,18748.4
+nse_engine_1066,bench_window_start_ns,6016.4
+nse_engine_1066,bench_workload_tests_per_query,812
+nse_engine_1066,cell_area_um2,11529.7
+nse_engine_1066,core_area_um2,43110
+nse_engine_1066,cycles_per_query_at_800_tests,205.748
+nse_engine_1066,die_area_um2,44945.3
+nse_engine_1066,excepted_endpoints,658
+nse_engine_1066,exceptions,16
+nse_engine_1066,hold_slack_ns,0.009893
+nse_engine_1066,max_delays_ns,0.9375
+nse_engine_1066,period_ns,0.9375
+nse_engine_1066,power_mw,115.755
+nse_engine_1066,setup_slack_ns,0.040379
+nse_engine_1066,synth_cells,66324
+nse_engine_1066,timed_endpoints,62790
+nse_engine_1066,wire_length_um,548030
 nse_engine_b0,bench_cycles_per_800_tests,205.7
 nse_engine_b0,bench_cycles_per_query,212.1
 nse_engine_b0,bench_issue_efficiency,0.972
