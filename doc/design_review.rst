@@ -449,6 +449,70 @@ Found in implementation
        reset and an immediate reload in late mode; it fails with the
        ``LOADING``-only rule.
 
+Review of the speed grade 1066 plan
+===================================
+
+The plan of the speed grade 1066 (engine specification, section Speed grade
+1066) was read against the requirements, its locked limits and the release
+run's reports for faults in its budgets and targets. Each finding changed the
+plan; each row names the run that covers it (record Speed grade 1066 closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A first set of limits scaled the core port budgets with the period
+       (result output 515 ps instead of 610). The top's flops, drivers,
+       repeaters and wires at the ports do not speed up, so a block passing
+       515 ps would miss the top by about 95 ps on the result path, and the
+       requirements' figures would be relaxed.
+     - High
+     - The grade's limits keep the requirements' absolute budgets (query
+       input 445 ps, ``query_ready`` 500 ps, load input 500 ps, result output
+       610 ps, ``result_ready`` 500 ps, AHB-Lite 1.0 ns); the grade's
+       constraints give them unscaled, against the mean clock arrival.
+     - The grade's sign-off ``constrained`` and ``slack`` checks under those
+       budgets, and the per-class table of every port class at placement,
+       after the tree, at global route and routed (runs G-1 to G-3). Result
+       output +46.1 ps and ``result_ready`` +66.2 ps routed, with no skid
+       buffer and no flop moved.
+   * - G2
+     - The plan budgeted 115 ps on one stage of the distance unit. Estimated
+       from the 900 MHz layout, stages 3, 4, 5 and 6 are each 80 to 115 ps
+       short at 0.9375 ns and none has a neighbour with slack, so moving a
+       register boundary closes nothing.
+     - High
+     - Each stage is judged on its own, with no stage added to the node step
+       and no retiming between stages; the means named for each stage are
+       threshold-voltage mix, adders, sizing and placement.
+     - The per-class table of runs G-1 to G-3: synthesized at the grade's
+       period, every distance-unit stage met after the tree and routed
+       (stages 3 to 6 at +35.4, +27.5, +33.4 and +35.7 ps in G-3), with no
+       change of RTL, threshold-voltage rule or floorplan.
+   * - G3
+     - About 125 endpoints outside the distance unit fail on the same
+       estimate: the push into the stack, the bank request, the dispatch ready
+       with B0's logic, the test counters and credits, the radius controller.
+       Both ends of the 8-cycle recurrence are among them.
+     - High
+     - Every class is listed with its figure before work starts, stages 0
+       and 7 close within their cycles, and ``query_ready`` is timed with
+       B0's logic in.
+     - The same table (stage 7 +33.2 ps, stage 0 +43.4 ps, dispatch +129.6
+       ps, counters and credits +37.4 ps, radius +30.4 ps in G-3), and the
+       locked testbench with B0's patch on the grade's RTL and routed netlist
+       in the grade's sign-off run (bench and gatesim), where every query's
+       results match the reference model and the workload's cycles per 800
+       tests are held to the goal of at most 220. The node step keeps its 8
+       cycles because the grade's RTL is B0's, unchanged, and its routed
+       netlist is proved equal to that RTL (``make g1066-equiv``).
+
 Results
 =======
 

@@ -133,8 +133,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both revisions into ``build/handoff/a0``
-and ``build/handoff/b0``. They are built, not committed. The figures below are from the
-hand-off of the release run (record Release 1.0).
+and ``build/handoff/b0``, and those of the speed grade 1066 into
+``build/handoff/g1066`` (section Speed grade 1066). They are built, not
+committed. The figures below are from the hand-off of the release run (record
+Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,88 @@ load is in progress, so the host writes the bit, and reads ``STATUS``, before
 the last beat of the load that precedes the queries it governs. The port
 timing of the two revisions differs only where the change rerouted nets; the
 timing models of each revision give its own figures.
+
+Speed grade 1066
+================
+
+The speed grade 1066 (``nse_engine_1066``) is B0's function with ``clk_core``
+at 1066.7 MHz (0.9375 ns), synthesized and laid out anew in A0's tile: the
+same die (244.80 x 183.60 um), the same 433 signal pins on the same layers,
+places and sizes (the grade's floorplan places A0's pins, and ``make
+check-g1066-pins`` compares the routed DEFs), the same 12 SRAM macros at the
+same places, the same power grid and M7 reservation, and the same supply pins.
+It has its own netlist and layout, so it is not a metal change of A0 and has
+no XOR against it. ``clk_fabric`` stays at 2.0 ns, and the scan shift mode at
+10 ns on both clocks.
+
+``make handoff`` writes the grade's ten views into ``build/handoff/g1066``
+(``make handoff-g1066`` alone), under the same names as A0's, and reads each
+back as it does A0's. The figures below are from ``make handoff-g1066`` on
+layout run G-3 (record Speed grade 1066 closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - A0
+     - B0
+     - Grade 1066
+   * - Function
+     - A0's
+     - B0's
+     - B0's, built as logic
+   * - ``clk_core``
+     - 1111.1 ps
+     - 1111.1 ps
+     - 937.5 ps
+   * - Netlist and layout
+     - A0's
+     - A0's cells, metal and vias changed on M1 to M7
+     - its own, 75,120 instances in the routed netlist
+   * - Outline, pins, macros, power grid, M7 reservation
+     - 244.80 x 183.60 um, 433 signal pins
+     - as A0
+     - as A0, pins at A0's places
+   * - Port budgets
+     - the specification's
+     - as A0
+     - as A0, unscaled (section Speed grade 1066 of the engine
+       specification)
+   * - One-period bounds (``rst_core_n``, crossings, lockup latches)
+     - 1111.1 ps
+     - 1111.1 ps
+     - 937.5 ps
+   * - Constraints
+     - ``nse_engine_func.sdc``, ``nse_engine_shift.sdc``
+     - A0's, and ``nse_engine_b0_func.sdc``
+     - ``nse_engine_1066_func.sdc``, ``nse_engine_1066_shift.sdc``
+   * - Minimum ``clk_core`` period in the timing models, slow and fast
+     - 1,058.0 ps, 588.3 ps
+     - from B0's hand-off
+     - 910.0 ps, 521.3 ps
+   * - Hand-off views
+     - ``build/handoff/a0``
+     - ``build/handoff/b0``, with the XOR against A0
+     - ``build/handoff/g1066``, no XOR
+
+In that run every view of the grade read back: the netlist's 433 ports and
+the abstract's 433 signal pins against them, the same arcs in both models
+(216 clock-to-output, 232 setup and 231 hold arcs, as B0's), every one of the
+108 outputs faster at the fast corner (at most 0.66 of the slow), parasitics
+on every loaded net, and both modes' constraints without a warning, with no
+``source`` command and with 858 port delays against reference pins each. The
+hand-off constraints of each mode gave the same end points and slack as the
+grade's own constraint files on 1,017 port paths in the functional mode and
+1,017 in the shift mode. That comparison keeps up to 200 paths a clock group,
+so it does not reach every input's setup path (for A0 and B0 alike): in a
+probe on the grade's first layout (run G-1), a planted late delay on
+``query_valid`` 100 ps under its budget passed it, while delays over the
+budget on ``query_valid`` and ``result_ready`` failed it.
+
+A top that carries the grade takes its port timing from the grade's own
+models: the port budgets are the same as A0's, but the block's internal
+delays behind the ports are its own. Since the pins, outline, grid and
+supply pins are A0's, the grade's abstract equals A0's line for line but for
+its comment header (compared on the views of that run), and drops into A0's
+place.

@@ -391,3 +391,22 @@ round. The core reset with the fabric clock stopped fails with the
 ``LOADING``-only rule. The probe's own comparison and the sweep's two timing
 checks were not seen failing on their own, because a wrong rule shows first as
 a query lost or taken twice.
+
+Speed grade 1066
+================
+
+The grade's RTL and testbench are B0's: make applies the patches of ``eco/``
+to a copy of the tree (``make g1066-tree``), and no patch of the grade's own
+exists, so the testbench, its B0 patch and its cases are those locked for the
+grade. The sign-off command runs that testbench on the grade's RTL (bench,
+coverage and mutants) and at gate level on its routed netlist (gatesim), with
+the design description's clock at 0.9375 ns; the grade's record names the run
+and its figures. The project's own checks on the grade's routed results
+(``make check-g1066``) run the scan shift through all 8 chains and the
+four-state reset of its final and synthesized netlists, hold its layout
+targets (spares at 2%, SLVT share, chains, M7 reservation), prove its routed
+netlist equal to its RTL, and compare its pins with A0's. Each was seen to
+fail once on a bad input: the scan, reset, layout and equivalence checks on
+faults planted in a copy of the grade's results by the grade's sign-off
+configuration, and the pin comparison on the grade's first layout, whose
+pins the pin placer had moved.
