@@ -1,0 +1,95 @@
+=========
+DRC draws
+=========
+
+The sign-off command's DRC check judges 95 of the die's 475 windows in a
+run, drawn by its seed; a run without ``--seed`` takes the command's own
+draw. Besides that draw in each sign-off run, four further draws ran on the
+final layouts of A0, B0 and the speed grade 1066, each as ``signoff run
+CONFIG -j 6 --only drc --seed N --out build/signoff/drc_seeds/REV_seedN``
+(one run at a time, at low priority beside other work), on 2026-12-23:
+
+- A0: the final layout of the working build, whose DEF is byte-identical to
+  the release run's (sha256 ``da187a15...``);
+- B0: likewise (``4c2ffe83...``);
+- grade 1066: layout run G-3 (DEF ``e6d2a2e2...``, GDS ``b6f3b58b...``), the
+  layout of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 24 36
+
+   * - Layout
+     - Seed
+     - Result
+     - Violations judged
+     - Markers in the 13 rules that stock blocks break (not judged)
+   * - A0
+     - 1
+     - PASS
+     - 0
+     - 56,208
+   * - A0
+     - 2
+     - PASS
+     - 0
+     - 56,286
+   * - A0
+     - 3
+     - PASS
+     - 0
+     - 57,189
+   * - A0
+     - 4
+     - PASS
+     - 0
+     - 56,602
+   * - B0
+     - 1
+     - PASS
+     - 0
+     - 56,237
+   * - B0
+     - 2
+     - PASS
+     - 0
+     - 56,305
+   * - B0
+     - 3
+     - PASS
+     - 0
+     - 57,192
+   * - B0
+     - 4
+     - PASS
+     - 0
+     - 56,623
+   * - Grade 1066
+     - 1
+     - PASS
+     - 0
+     - 57,505
+   * - Grade 1066
+     - 2
+     - PASS
+     - 0
+     - 55,448
+   * - Grade 1066
+     - 3
+     - PASS
+     - 0
+     - 57,722
+   * - Grade 1066
+     - 4
+     - PASS
+     - 0
+     - 56,907
+
+Every draw passed: in each, the GDS held every wire, via, pin and cell of
+the database, and the deck's 258 rules found no violation in the 95 windows
+judged. Together with the sign-off runs' own draws, the release run's for A0
+and B0 and run G-3's for the grade, that is five draws of 95 windows on each
+layout. The draws are made independently, so they may overlap: five draws of
+95 windows could cover the 475 windows once each only if no two shared a
+window, so windows that no draw picked are to be expected, and those were not
+run. No count of the distinct windows covered was made.
