@@ -289,6 +289,11 @@ Worst paths of run G-3, routed:
    radius                   30.4        0  g_lane[2].u_lane.u_radius.h_q[0]$_DFFE_PP_/QN -> g_lane[2].u_lane.u_radius.candidate[14]$_DFFE_PP_/D
    other                    54.1        0  g_lane[3].u_lane.g_context[3].u_context.top0[0]$_DFFE_PP_/QN -> g_lane[3].u_lane.g_context[7].u_context.u_clock_gate.u_cell/ENA
 
+G-2 is not shown apart: it is G-3 up to detailed routing (the rebuild from
+the floorplan gave the same figures at placement, tree and global route), and
+its routed setup figures by class equal G-3's, since the hold ECO changed no
+setup path's slack (worst +27.5 ps before and after it).
+
 Placed figures are taken with ideal clocks and port delays from the ideal
 edge, before the tree and its repair; the scan output and stage 0 misses there
 were closed by the repair after the tree, with no change of the flow.
