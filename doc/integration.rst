@@ -176,8 +176,9 @@ parasitics on every loaded net, and both modes' constraints without a
 warning, with no ``source`` command and with their port delays against
 reference pins. The hand-off constraints of each mode are also held to the
 project's: on the routed block, with both corners loaded, the worst paths from
-every input and to every output (setup and hold, up to 200 a clock group) have
-the same end points and slack under both files. The models hold the functional mode only, with the block's own
+every input and to every output (setup and hold, up to 200 a clock group), and
+the worst path of each port on its own, have the same end points and slack
+under both files. The models hold the functional mode only, with the block's own
 derates included.
 
 Revisions
@@ -298,11 +299,16 @@ on every loaded net, and both modes' constraints without a warning, with no
 ``source`` command and with 858 port delays against reference pins each. The
 hand-off constraints of each mode gave the same end points and slack as the
 grade's own constraint files on 1,017 port paths in the functional mode and
-1,017 in the shift mode. That comparison keeps up to 200 paths a clock group,
-so it does not reach every input's setup path (for A0 and B0 alike): in a
+1,017 in the shift mode. That comparison kept up to 200 paths a clock group,
+so it did not reach every input's setup path (for A0 and B0 alike): in a
 probe on the grade's first layout (run G-1), a planted late delay on
 ``query_valid`` 100 ps under its budget passed it, while delays over the
-budget on ``query_valid`` and ``result_ready`` failed it.
+budget on ``query_valid`` and ``result_ready`` failed it. It now also compares
+the worst setup and hold path of each port on its own: on G-3 the grade's
+files matched on 1,696 port paths in each mode (A0 1,694, B0 1,696, on the
+release run's layouts), and the same planted delay, 345 ps in place of 445 ps
+in a copy of the grade's functional file, failed it (``port from max
+query_valid u_dispatch.query_ready ...`` 227.22 against 327.22 ps).
 
 A top that carries the grade takes its port timing from the grade's own
 models: the port budgets are the same as A0's, but the block's internal

@@ -37,4 +37,12 @@ Run on the layouts of the working build (A0 and B0), 2026-12-23:
   (first line: ``from max result_ready u_result_merge.result_data[35]...
   147.58``), and passed again with the file restored.
 
+After the speed grade's hand-off, a probe found that the lists, at up to 200
+paths a clock group, did not reach every input's setup path: a late delay on
+``query_valid`` planted 100 ps under its budget passed. The comparison now
+also lists the worst setup and hold path of each port on its own (commit
+9627813): 1,694 port paths a mode for A0, 1,696 for B0 and the grade, all
+equal, and the planted delay fails it (integration notes, section Speed grade
+1066).
+
 Not run: a top-level timing run that reads these files in another tool.
