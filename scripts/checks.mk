@@ -168,3 +168,8 @@ check-counter-carry:
 .PHONY: check-excerpt
 check-excerpt:
 	bash tests/excerpt/test_excerpt.sh
+
+# self-test of the bump-offset finder on small made-up DEFs
+.PHONY: check-bump-offsets
+check-bump-offsets:
+	sh tests/bump_offsets/test_bump_offsets.sh
