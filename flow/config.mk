@@ -46,6 +46,9 @@ export POST_FLOORPLAN_TCL = $(HOOK_DIR)scan_swap.tcl
 
 # power grid, then the M7 tracks of the top
 export PDN_TCL = $(HOOK_DIR)pdn.tcl
+# A0's macros take no M5 straps of their own (the grade's settings set them);
+# set empty here so that none comes in from the shell
+export PDN_MACRO_STRAP_PITCH =
 export POST_PDN_TCL = $(HOOK_DIR)m7_reservation.tcl
 
 # routing layers

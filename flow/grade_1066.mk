@@ -10,12 +10,14 @@ G1066_SHIFT_SDC := constraints/nse_engine_1066_shift.sdc
 G1066_SYNTH := $(G1066)/synth
 G1066_NETLIST := $(G1066_SYNTH)/nse_engine.v
 G1066_CONFIG := flow/config_1066.mk
-G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=g1066 FLOW_CONFIG=$(G1066_CONFIG) FLOW_FLOORPLAN_INPUTS=flow/pins_a0.tcl \
+# the flow variant's name; a trial of a change may run under another
+G1066_VARIANT ?= g1066
+G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=$(G1066_VARIANT) FLOW_CONFIG=$(G1066_CONFIG) FLOW_FLOORPLAN_INPUTS=flow/pins_a0.tcl \
 	FLOW_ROUTE_INPUTS=flow/eco_hold.tcl \
 	NETLIST=$(G1066_NETLIST) CONSTRAINTS=$(G1066_FUNC_SDC) SHIFT_CONSTRAINTS=$(G1066_SHIFT_SDC)
-G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/g1066
+G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(G1066_VARIANT)
 
-.PHONY: g1066-tree g1066-synth g1066-place g1066-cts g1066-global-route g1066-route g1066-gds g1066-step-%
+.PHONY: g1066-tree g1066-synth g1066-floorplan g1066-place g1066-cts g1066-global-route g1066-route g1066-gds g1066-step-%
 
 g1066-tree: $(G1066_TREE)/design.json
 
@@ -33,7 +35,7 @@ g1066-synth: $(G1066_TREE)/design.json
 		SYNTH_RTL="$$(echo $(G1066_TREE)/rtl/*.v)"
 
 # each layout stage of the grade, as the flow's target of the same name
-g1066-place g1066-cts g1066-global-route g1066-route g1066-gds: g1066-%: g1066-synth
+g1066-floorplan g1066-place g1066-cts g1066-global-route g1066-route g1066-gds: g1066-%: g1066-synth
 	$(G1066_FLOW) $*
 
 g1066-step-%:
@@ -41,7 +43,7 @@ g1066-step-%:
 
 # the grade's path classes on a saved stage (3_place, 4_cts, 5_1_grt or
 # 6_final), written to the stage's reports as path_classes_STAGE.txt
-G1066_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/g1066
+G1066_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/$(G1066_VARIANT)
 
 g1066-classes-%:
 	$(G1066_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/path_classes_run.tcl RUN_LOG_NAME_STEM=classes_$* \
@@ -56,9 +58,19 @@ g1066-classes-%:
 G1066_CHECK = $(CHECK_MAKE) CHECK_RESULTS=$(G1066_RESULTS) CHECK_SYNTH_NETLIST=$(G1066_NETLIST) \
 	CHECK_WORK=$(CHECK_DIR)/g1066 CHECK_REVISION=g1066
 
-.PHONY: check-g1066 check-g1066-pins pins-a0 check-pins-a0 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv bump-sources-current-g1066
+.PHONY: check-g1066 check-g1066-macro-straps check-g1066-pins pins-a0 check-pins-a0 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
 
-check-g1066: check-g1066-pins check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
+check-g1066: check-g1066-pins check-g1066-scan check-g1066-xprop check-g1066-layout check-g1066-macro-straps g1066-equiv
+
+# the grade's own M5 straps over every macro, in its routed DEF: inside the
+# pins' span, on M5 tracks, with vias down to the pins and up to M6, at least
+# 7 of each rail over a stack macro and 12 over a bank macro (the core grid's
+# crossing straps take the place of up to two)
+G1066_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+check-g1066-macro-straps:
+	@$(PYTHON) scripts/check_macro_straps.py $(G1066_RESULTS)/6_final.def $(addprefix --lef ,$(G1066_MACRO_LEFS)) \
+		--min fakeregfile_128x64=7 --min fakeram_256x128=12
 
 check-g1066-scan check-g1066-xprop check-g1066-layout: check-g1066-%:
 	$(G1066_CHECK) check-$*
@@ -72,12 +84,6 @@ g1066-equiv: $(G1066_TREE)/design.json
 		echo "FAIL g1066 equivalence: the routed netlist is not proven equal to the grade's RTL (log $(G1066)/equiv.log)"; exit 1; \
 	fi
 
-# the grade has A0's power grid, so its feed points must equal the committed ones
-bump-sources-current-g1066:
-	test -s $(G1066_RESULTS)/6_final.def
-	mkdir -p build/signoff
-	$(PYTHON) scripts/bump_sources.py $(G1066_RESULTS)/6_final.def build/signoff/nse_engine_1066_bumps.toml
-	diff -q build/signoff/nse_engine_1066_bumps.toml signoff/nse_engine_bumps.toml
 
 # the grade's constraints and taps on its placed layout, before routing
 G1066_SIGNOFF_CONFIG := signoff/nse_engine_1066.toml

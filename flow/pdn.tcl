@@ -55,3 +55,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# macro straps
+# where a variant sets PDN_MACRO_STRAP_PITCH (um), its macros get M5 straps of
+# their own at that pitch, VDD and VSS half a pitch apart and on M5 tracks,
+# crossing the macros' M4 supply pins and joined to the core grid's M6 straps
+# above, so that a macro's current leaves its pins through many straps. The
+# first strap's centre lies PDN_MACRO_STRAP_OFFSET from the macro's edge, so
+# that every strap lies inside the pins' span (0.048 um from each edge) on
+# both macros. Without the setting the macros are fed through the core grid's
+# M5 straps alone (one VDD and one VSS strap every 5.4 um).
+if {[info exists ::env(PDN_MACRO_STRAP_PITCH)] && $::env(PDN_MACRO_STRAP_PITCH) ne ""} {
+  set macro_pitch $::env(PDN_MACRO_STRAP_PITCH)
+  set macro_width $::env(PDN_MACRO_STRAP_WIDTH)
+  add_pdn_stripe -grid macros -layer M5 -width $macro_width -snap_to_grid \
+    -spacing [expr {$macro_pitch / 2.0 - $macro_width}] -pitch $macro_pitch -offset $::env(PDN_MACRO_STRAP_OFFSET)
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
