@@ -43,46 +43,45 @@ signoff-early: place
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets, the B0 patches applied to a copy, the speed
 # grade 1066 synthesized and placed with its constraints on the placed layout,
-# and the excerpt writer's self-test
+# and the self-tests of the excerpt writer and the bump-offset finder
 CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
-CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt
+CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets
 
 ci:
 	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
 
-# feed points of the chip's bumps for the static IR-drop check, from the routed power grid
-FINAL_DEF := build/flow/results/asap7/nse_engine/base/6_final.def
-
-.PHONY: bump-sources bump-sources-current bump-sources-current-b0 signoff
-bump-sources: $(FINAL_DEF)
-	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) signoff/nse_engine_bumps.toml
-
-# the committed feed points must be those of the layouts being judged
-B0_FINAL_DEF := build/flow/results/asap7/nse_engine/b0/6_final.def
-
-bump-sources-current: $(FINAL_DEF)
-	mkdir -p build/signoff
-	$(PYTHON) scripts/bump_sources.py $(FINAL_DEF) build/signoff/nse_engine_bumps.toml
-	diff -q build/signoff/nse_engine_bumps.toml signoff/nse_engine_bumps.toml
-
-bump-sources-current-b0: $(B0_FINAL_DEF)
-	mkdir -p build/signoff
-	$(PYTHON) scripts/bump_sources.py $(B0_FINAL_DEF) build/signoff/nse_engine_b0_bumps.toml
-	diff -q build/signoff/nse_engine_b0_bumps.toml signoff/nse_engine_bumps.toml
+.PHONY: signoff
 
 # both revisions and the speed grade 1066 from the checkout to GDS, the
 # sign-off command on each, the own checks, the XOR of A0's and B0's GDS and
-# the hand-off views
+# the hand-off views. The layouts are built one after another (minutes); then
+# the levels' sign-off runs and own checks go side by side, one chain a level,
+# each sign-off run on SIGNOFF_LEVEL_JOBS threads (three chains of 5 fit the
+# machine's 15 cores), each chain's output in a log of its own that is shown
+# in full, level by level, once all have ended; the hand-off views come last.
 SIGNOFF_B0_CONFIG := signoff/nse_engine_b0.toml
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVEL_JOBS ?= 5
+SIGNOFF_CHAINS := a0 b0 g1066
+SIGNOFF_CHAIN_DIR := build/signoff/chains
+signoff_chain_a0 = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
+	$(MAKE) --no-print-directory check || status=1
+signoff_chain_b0 = signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_b0 || status=1; \
+	$(MAKE) --no-print-directory check-b0 check-xor || status=1
+signoff_chain_g1066 = signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_1066 || status=1; \
+	$(MAKE) --no-print-directory check-g1066 || status=1
 
-signoff: gds bump-sources-current b0-gds b0-synth bump-sources-current-b0 g1066-gds bump-sources-current-g1066
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
-	$(MAKE) --no-print-directory check || status=1; \
-	signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_b0 || status=1; \
-	$(MAKE) --no-print-directory check-b0 check-xor || status=1; \
-	signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_1066 || status=1; \
-	$(MAKE) --no-print-directory check-g1066 || status=1; \
+signoff: gds bump-sources-current-a0 b0-gds b0-synth bump-sources-current-b0 g1066-gds bump-sources-current-g1066 \
+		$(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json
+	@rm -rf $(SIGNOFF_CHAIN_DIR) && mkdir -p $(SIGNOFF_CHAIN_DIR)
+	@$(foreach chain,$(SIGNOFF_CHAINS), \
+	( status=0; echo "chain $(chain) started $$(date -u +%H:%M:%S)"; $(signoff_chain_$(chain)); \
+	  echo "chain $(chain) ended $$(date -u +%H:%M:%S), status $$status"; echo $$status > $(SIGNOFF_CHAIN_DIR)/$(chain).rc ) \
+	  > $(SIGNOFF_CHAIN_DIR)/$(chain).log 2>&1 & ) wait
+	@status=0; \
+	for chain in $(SIGNOFF_CHAINS); do \
+		cat $(SIGNOFF_CHAIN_DIR)/$$chain.log; \
+		test "$$(cat $(SIGNOFF_CHAIN_DIR)/$$chain.rc 2>/dev/null)" = 0 || { echo "FAIL signoff chain $$chain"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
