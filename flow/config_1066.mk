@@ -15,10 +15,17 @@ endif
 
 # hold: detailed routing left a scan link in a lane's context 0.4 ps short of
 # hold at the fast corner after the global route's repair to 10 ps, so the
-# routed database gets a hold ECO (flow/eco_hold.tcl) to the same margin
+# routed database gets a hold ECO (flow/eco_hold.tcl) to the same margin.
+# slew: with the macro straps, two nets of weak inverters routed around the
+# macros came out 20 to 34 ps over the 320 ps slew limit (sign-off of layout
+# G-4), so the same stage mends slew misses too, keeping 10% of the limit;
+# since the flow's timer read those two nets far under the limit, their
+# drivers are resized by name (flow/eco_resize_1066.txt)
 ifneq ($(DESIGN_CONFIG),)
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)eco_hold.tcl
 export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_RESIZE_FILE = $(HOOK_DIR)eco_resize_1066.txt
 endif
 
 # power grid: every macro gets M5 straps of its own, VDD and VSS every

@@ -1,11 +1,17 @@
-# hold ECO on the routed database, run after detailed routing (the speed
-# grade's POST_DETAIL_ROUTE_TCL). Detailed routing changes the wires that
-# the repairs at the tree and the global route were judged on, and left a
-# few hold paths under the margin there. This stage extracts the routed
-# wires, times hold in both modes at both corners, and mends each path that
-# is under ECO_HOLD_MARGIN (ps) with delay buffers; only the new cells move,
-# and only the nets they touch are routed again. A stage that finds nothing
-# to mend changes nothing.
+# hold and slew ECO on the routed database, run after detailed routing (the
+# speed grade's POST_DETAIL_ROUTE_TCL). Detailed routing changes the wires
+# that the repairs at the tree and the global route were judged on: it left a
+# few hold paths under the margin, and with the macro straps two nets of weak
+# inverters over the limit of slew. This stage extracts the routed wires,
+# times hold in both modes at both corners and counts the pins over their
+# slew limit; it mends each hold path under ECO_HOLD_MARGIN (ps) with delay
+# buffers and each slew miss by sizing or buffering (repair_design, with
+# ECO_SLEW_MARGIN percent of the limit kept). Drivers listed in
+# ECO_RESIZE_FILE take the cell given there: the sign-off timer reads the
+# slew of their nets far higher than this one, which sees no miss to mend.
+# Only new and resized cells
+# move, and only the nets they touch are routed again. A stage that finds
+# nothing to mend changes nothing.
 source [file dirname [info script]]/timing_report.tcl
 
 set margin $::env(ECO_HOLD_MARGIN)
@@ -50,14 +56,62 @@ proc eco_worst_hold {} {
   return $worst
 }
 
+# pins over their slew limit, in either mode
+proc eco_slew_misses {} {
+  set count 0
+  foreach mode {func shift} {
+    set_mode $mode
+    incr count [sta::max_slew_violation_count]
+  }
+  set_mode func
+  return $count
+}
+
+# the worst slew slack as a share of its limit, in either mode; sign-off's
+# net derate and its own extraction read slews a few percent higher
+proc eco_slew_share {} {
+  set worst {}
+  foreach mode {func shift} {
+    set_mode $mode
+    set share [sta::max_slew_check_slack_limit]
+    if { $worst eq {} || $share < $worst } {
+      set worst $share
+    }
+  }
+  set_mode func
+  return $worst
+}
+
 eco_extract
 set before [eco_worst_hold]
+set slew_before [eco_slew_misses]
+set share_before [eco_slew_share]
+set slew_margin [expr {$::env(ECO_SLEW_MARGIN) / 100.0}]
 set report [open $path w]
 puts $report [format "hold ECO: worst hold slack %.1f ps after detailed routing, margin %.1f ps" $before $margin]
+puts $report [format "slew ECO: %d pins over their slew limit after detailed routing, worst slack %.1f%% of the limit, margin %.0f%%" \
+  $slew_before [expr {100 * $share_before}] $::env(ECO_SLEW_MARGIN)]
 close $report
 write_timing_report $path "after detailed routing, extracted"
 
-if { $before >= $margin } {
+# drivers to be resized, from a file of "instance cell" lines: nets whose
+# slew the sign-off timer reads over the limit while this timer does not
+set resizes {}
+if { [info exists ::env(ECO_RESIZE_FILE)] && $::env(ECO_RESIZE_FILE) ne "" } {
+  set handle [open $::env(ECO_RESIZE_FILE)]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    if { [llength $line] != 2 || [$block findInst [lindex $line 0]] eq "NULL" } {
+      error "slew ECO: unread line or no such instance in $::env(ECO_RESIZE_FILE): $line"
+    }
+    lappend resizes $line
+  }
+  close $handle
+}
+
+if { $before >= $margin && $share_before >= $slew_margin && [llength $resizes] == 0 } {
   set report [open $path a]
   puts $report "hold ECO: nothing to mend"
   close $report
@@ -66,8 +120,10 @@ if { $before >= $margin } {
 
 # the repair, with every present cell locked in place
 set old_insts [dict create]
+set old_masters [dict create]
 foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [$inst getPlacementStatus]
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 set old_nets [dict create]
 foreach net [$block getNets] {
@@ -79,11 +135,27 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+foreach entry $resizes {
+  set master [[ord::get_db] findMaster [lindex $entry 1]]
+  if { $master eq "NULL" } {
+    error "slew ECO: no cell [lindex $entry 1]"
+  }
+  [$block findInst [lindex $entry 0]] swapMaster $master
+}
+if { $share_before < $slew_margin } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
+if { $before < $margin } {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+}
 set new_insts {}
+set resized {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $old_insts [$inst getName]] } {
+  set name [$inst getName]
+  if { ![dict exists $old_insts $name] } {
     lappend new_insts $inst
+  } elseif { [dict get $old_masters $name] ne [[$inst getMaster] getName] } {
+    lappend resized $name
   } else {
     $inst setPlacementStatus LOCKED
   }
@@ -104,7 +176,13 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  if { ![dict exists $old_nets $name] || [dict get $old_nets $name] ne [lsort $pins] } {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if { [lsearch -exact $resized [[$iterm getInst] getName]] >= 0 } {
+      set moved 1
+    }
+  }
+  if { $moved || ![dict exists $old_nets $name] || [dict get $old_nets $name] ne [lsort $pins] } {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
@@ -118,11 +196,18 @@ set drc_count [detailed_route_num_drvs]
 
 eco_extract
 set after [eco_worst_hold]
+set slew_after [eco_slew_misses]
+set share_after [eco_slew_share]
 set report [open $path a]
-puts $report [format "hold ECO: %d cells added, %d nets routed again, %d routing violations, worst hold slack %.1f ps" \
-  [llength $new_insts] $touched $drc_count $after]
+puts $report [format "hold ECO: %d cells added, %d resized, %d nets routed again, %d routing violations, worst hold slack %.1f ps" \
+  [llength $new_insts] [llength $resized] $touched $drc_count $after]
+puts $report [format "slew ECO: %d pins over their slew limit after the ECO, worst slack %.1f%% of the limit" \
+  $slew_after [expr {100 * $share_after}]]
 close $report
 write_timing_report $path "after the hold ECO, extracted"
 if { $drc_count != 0 } {
   error "hold ECO: $drc_count routing violations left"
+}
+if { $slew_after != 0 } {
+  error "slew ECO: $slew_after pins over their slew limit left"
 }
