@@ -67,20 +67,20 @@ nse_engine_1066,bench_tests_per_query,824.7
 nse_engine_1066,bench_window_end_ns,18748.4
 nse_engine_1066,bench_window_start_ns,6016.4
 nse_engine_1066,bench_workload_tests_per_query,812
-nse_engine_1066,cell_area_um2,11529.7
+nse_engine_1066,cell_area_um2,11504.1
 nse_engine_1066,core_area_um2,43110
 nse_engine_1066,cycles_per_query_at_800_tests,205.748
 nse_engine_1066,die_area_um2,44945.3
 nse_engine_1066,excepted_endpoints,658
 nse_engine_1066,exceptions,16
-nse_engine_1066,hold_slack_ns,0.009893
+nse_engine_1066,hold_slack_ns,0.009869
 nse_engine_1066,max_delays_ns,0.9375
 nse_engine_1066,period_ns,0.9375
 nse_engine_1066,power_mw,115.755
-nse_engine_1066,setup_slack_ns,0.040379
+nse_engine_1066,setup_slack_ns,0.025047
 nse_engine_1066,synth_cells,66324
 nse_engine_1066,timed_endpoints,62790
-nse_engine_1066,wire_length_um,548030
+nse_engine_1066,wire_length_um,539734
 nse_engine_b0,bench_cycles_per_800_tests,205.7
 nse_engine_b0,bench_cycles_per_query,212.1
 nse_engine_b0,bench_issue_efficiency,0.972

@@ -20,7 +20,7 @@ BUMP_FILE_b0 := signoff/nse_engine_bumps.toml
 BUMP_FILE_g1066 := signoff/nse_engine_1066_bumps.toml
 BUMP_WORST_a0 := --vdd 46.86,46.817 --vss 44.16,46.817
 BUMP_WORST_b0 := $(BUMP_WORST_a0)
-BUMP_WORST_g1066 := --vdd 46.86,46.817 --vss 44.16,46.817
+BUMP_WORST_g1066 := --vdd 48.06,46.817 --vss 0.76,46.817
 
 .PHONY: bump-sources bump-sources-write-% bump-sources-current-%
 

@@ -1,10 +1,11 @@
-include = ["signoff/nse_engine_1066.limits.toml", "signoff/nse_engine_bumps.toml", "signoff/nse_engine_common.toml"]
+include = ["signoff/nse_engine_1066.limits.toml", "signoff/nse_engine_1066_bumps.toml", "signoff/nse_engine_common.toml"]
 design = "build/g1066/tree/design.json"
 
 # speed grade 1066: B0's function with clk_core at 0.9375 ns, synthesized and
 # laid out in full in A0's tile, from a copy of the tree with eco/'s and
-# grade/'s patches applied. The power grid is A0's, so are the bumps' feed
-# points (make bump-sources-current-g1066 compares them).
+# grade/'s patches applied. The power grid is A0's with M5 straps of its own
+# over each macro; the bumps' feed points are those of the grade's worst
+# offset of each rail (make bump-sources-current-g1066 compares them).
 [vars]
 layout = "build/flow/results/asap7/nse_engine/g1066"
 
