@@ -14,8 +14,12 @@ miss or on an input it cannot read. On a layout without macro straps (A0's)
 it fails.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bump_offsets  # noqa: E402  the LEF reader
 
 RAILS = ("VDD", "VSS")
 # the macros' halo in the floorplan (um)
@@ -28,37 +32,21 @@ def fail(message):
 
 
 def read_lefs(paths):
-    macros = {}
+    """Each macro's size and the span in x of its supply pins (both rails)."""
     for path in paths:
-        macro = pin = use = None
-        rects = []
         try:
-            handle = open(path)
+            open(path).close()
         except OSError as error:
             fail(f"cannot read {path}: {error}")
-        with handle:
-            for raw in handle:
-                words = raw.split()
-                if not words:
-                    continue
-                if raw.startswith("MACRO "):
-                    macro = words[1]
-                    macros[macro] = {"size": None, "span": None}
-                elif macro and words[0] == "SIZE":
-                    macros[macro]["size"] = (float(words[1]), float(words[3]))
-                elif macro and words[0] == "PIN":
-                    pin, use, rects = words[1], None, []
-                elif pin and words[0] == "USE":
-                    use = words[1].rstrip(";")
-                elif pin and words[0] == "RECT":
-                    rects.append([float(value) for value in words[1:5]])
-                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    if use in ("POWER", "GROUND") and rects:
-                        low = min(rect[0] for rect in rects)
-                        high = max(rect[2] for rect in rects)
-                        span = macros[macro]["span"]
-                        macros[macro]["span"] = (low, high) if span is None else (max(span[0], low), min(span[1], high))
-                    pin = None
+    macros = {}
+    for name, macro in bump_offsets.read_lef_macros(paths).items():
+        span = None
+        for rail in ("VDD", "VSS"):
+            if macro[rail]:
+                low = min(rect[0] for rect in macro[rail])
+                high = max(rect[2] for rect in macro[rail])
+                span = (low, high) if span is None else (max(span[0], low), min(span[1], high))
+        macros[name] = {"size": macro["size"], "span": span}
     return macros
 
 

@@ -2,13 +2,8 @@
 # Self-test of scripts/bump_offsets.py on small made-up DEFs written here.
 # Prints one PASS or FAIL line per case and exits 1 on any miss.
 here=$(cd "$(dirname "$0")" && pwd)
-top=$(cd "$here/../.." && pwd)
+. "$here/../self_test.sh"
 tool="$top/scripts/bump_offsets.py"
-work=$(mktemp -d) || exit 1
-trap 'rm -rf "$work"' EXIT
-misses=0
-pass() { echo "PASS $1"; }
-miss() { echo "FAIL $1"; misses=$((misses + 1)); }
 
 # a 124.8 x 93.6 um tile with A0's M9 pattern: VDD and VSS straps alternate
 # every 2.7 um from x 3.66, from y 2.151 to 91.449; a few cells, no macro

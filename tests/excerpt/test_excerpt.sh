@@ -2,13 +2,8 @@
 # Self-test of scripts/excerpt.py on made-up sample logs (tests/excerpt/*.log).
 # Prints one PASS or FAIL line per case and exits 1 on any miss.
 here=$(cd "$(dirname "$0")" && pwd)
-top=$(cd "$here/../.." && pwd)
+. "$here/../self_test.sh"
 tool="$top/scripts/excerpt.py"
-work=$(mktemp -d) || exit 1
-trap 'rm -rf "$work"' EXIT
-misses=0
-pass() { echo "PASS $1"; }
-miss() { echo "FAIL $1"; misses=$((misses + 1)); }
 roots="--root /work/sample-checkout --root /var/cache/sample-project/build"
 
 # 1. the good sample: success, the expected lines in order, the header, no lock line
