@@ -513,6 +513,127 @@ plan; each row names the run that covers it (record Speed grade 1066 closure).
        cycles because the grade's RTL is B0's, unchanged, and its routed
        netlist is proved equal to that RTL (``make g1066-equiv``).
 
+Review of the bump offsets and the grade's grid
+===============================================
+
+The engine specification's section Power grid was reviewed twice. First, with
+the requirements, the plan and the release run's figures, for faults common
+to every released level (rows C2 and C3). Then the grade's grid change was
+read by one reader with only the requirements, that section and the change
+(rows P1 to P8). Each row names the run or check that covers it (record IR
+drop at the bump offsets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - The bump grid falls on each engine of the array at another offset, and
+       every level was judged at one offset only. A0's tile takes 20 VDD pads
+       (168 feed points) there, and 12 at other offsets; VSS falls from 130
+       feed points. The grade's VSS margin was 0.08 points at the judged
+       offset. A sweep of offsets in 5 um steps misses the narrowest window.
+     - High
+     - Worst offsets found exactly from the breakpoints (a pad's edge over a
+       strap, a feed point over a strap's end), per rail, ranked by feed
+       points and longest way; each level's sign-off configuration takes its
+       worst offset's feed points. A level that misses gets a stronger grid
+       (the grade in its own flow; B0 would get a metal-only revision B1),
+       and A0 would keep a listed miss.
+     - ``make check-bump-offsets`` (the ranking against a 0.05 um sweep, four
+       bad inputs that must fail); the power and IR runs of candidates c1 to
+       c4 on each level (worst: A0 and B0 2.24% VDD, 1.98% VSS; the grade on
+       A0's grid 2.66% VDD and 2.60% VSS, over the limit); each level's
+       sign-off run at its worst offsets in the release run.
+   * - C3
+     - Judging a second offset as a second full sign-off run per level would
+       add about 40 minutes a level to a release run that took 3 h 51 min,
+       and merging two offsets' points into one source list would judge a
+       milder case.
+     - Medium
+     - One offset per rail in each configuration, the worst; candidates
+       judged with the power and IR checks alone; independent levels run
+       side by side in ``make signoff``.
+     - The candidate runs' times (14 to 25 minutes each, side by side) and
+       the release run's wall time in its record.
+   * - P1
+     - The grade's VSS miss at G-3 (2.60%) sat on a cluster of clock buffers
+       at the top edge, which macro straps do not reach; the trial's VSS
+       figures could be read as taken at VDD's offsets.
+     - High
+     - Each rail is judged at candidates of its own ranking (VSS ranks 1, 3
+       and 5) and at the case farthest from its worst place, on the final
+       layout. The clock-buffer cluster of G-3 is not in G-4's placement, and
+       nothing in the grid prevents another: that weakness is listed.
+     - The grade's runs c1 to c4 on G-6 (record), and its sign-off run at
+       its worst offsets.
+   * - P2
+     - With the offset counted from each macro's edge, strap centres fell off
+       the M5 tracks (by 0.012 to 0.024 um), and an off-track strap blocks one
+       more signal track.
+     - Medium
+     - ``-snap_to_grid`` on the macro straps.
+     - ``make check-g1066-macro-straps``: every macro strap's centre on an M5
+       track (G-6: all 12 macros).
+   * - P3
+     - At a quarter pitch from the edge, a stack's last VSS strap stood 0.052
+       um past the macro's edge, over the pins' end by 0.020 um, without vias
+       (176 warnings of a missing via in trial G-T1's grid log).
+     - Medium
+     - The first strap's centre 0.42 um from the macro's edge, which keeps
+       every strap inside the pins' span on both macros (7 VDD and 7 VSS
+       straps on a stack).
+     - ``make check-g1066-macro-straps`` (every strap inside the span, with a
+       via down to the pins); no missing-via warning in the grid log of G-4
+       and G-6.
+   * - P4
+     - The core grid's M5 straps stop at a macro's halo, so the rows just
+       above or below a macro lose the rails' via stacks over the macro's
+       width.
+     - Medium
+     - No change to the grid: the rows are fed along their rails from the
+       straps beside the macro, and their drop is part of the figure judged.
+     - The grade's IR runs on G-6: the worst VSS standard cell at the worst
+       offset is a clock buffer in the first row above a stack's halo, 10.1
+       mV (1.44%), under the stack macro's 12.9 mV; the worst pins of both
+       rails stay the stack macros.
+   * - P5
+     - The macro straps take 5 or 6 of every 12 M5 tracks over the macros
+       (about 11% before), tracks that signals cross the macros on.
+     - Medium
+     - Kept at 1.152 um, judged by routing and timing; a wider pitch would
+       halve the straps over a stack.
+     - G-6: global routing 23 tracks over derated capacity (G-3: 23), no
+       router violation, setup +19.1 ps in the flow's final report and +25.0
+       ps in sign-off (G-3: +40.4 ps), and the grade's sign-off routing and
+       slack checks.
+   * - P6
+     - The grade's settings reach the power-grid script through the
+       environment, so a setting left in the shell would change A0.
+     - Low
+     - A0's flow settings set it empty.
+     - A0's floorplan with the setting in the shell gave a power-grid DEF
+       byte-identical to A0's; A0's and B0's final DEFs in the release run.
+   * - P7
+     - The specification's first text claimed a strap within 0.6 um of every
+       pin point, 8 VSS straps on a stack, and named its heading twice.
+     - Low
+     - Corrected: straps every 0.576 um across the pins, 7 of each rail on a
+       stack and 12 to 15 on a bank.
+     - The specification's section Power grid against G-4's check output.
+   * - P8
+     - Nothing showed that the straps are in place in the final layout.
+     - Medium
+     - A check of the routed DEF.
+     - ``make check-g1066-macro-straps`` in ``make check-g1066``: passes on
+       G-4 and G-6, fails on A0's layout (no macro has more than one strap
+       of a rail).
+
 Results
 =======
 

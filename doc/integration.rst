@@ -106,15 +106,63 @@ reserved tracks for its buses.
 Power
 =====
 
-The block's supply pins are its ``VDD`` and ``VSS`` straps on M9. The top's
-bumps over the engine are expected on a 50 um square pitch per rail, the two
-rails offset by half a pitch, each with a 16 um pad landing on the M9 straps.
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M9, 1.6 um
+wide, alternating every 2.7 um over the whole tile from x 3.66 um and from y
+2.15 to 181.45 um. The top's bumps over the engine are expected on a 50 um
+square grid per rail, each with a 16 um pad landing on the M9 straps, and
+feeding every strap of its rail whose centre line lies under it.
+
+Any origin of the engine array is allowed, and so is any offset between the
+two rails' bump grids: each level was judged at the worst offset of each rail
+over the tile, found among every case of the offset (record IR drop at the
+bump offsets). The worst offsets, given as the bump grid's origin from the
+tile's lower left corner, and the drops there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 24 14 14 24
+
+   * - Level
+     - Rail
+     - Worst offset (um)
+     - Pads
+     - Feed points
+     - Static drop (estimate)
+   * - A0, B0
+     - VDD
+     - (46.860, 46.817)
+     - 12
+     - 99
+     - 2.24%
+   * - A0, B0
+     - VSS
+     - (44.160, 46.817)
+     - 15
+     - 108
+     - 1.98%
+   * - Grade 1066
+     - VDD
+     - (48.060, 46.817)
+     - 12
+     - 99
+     - 2.06%
+   * - Grade 1066
+     - VSS
+     - (0.760, 46.817)
+     - 15
+     - 108
+     - 1.85%
+
+At each of these offsets the tile's bottom 41 um holds no feed point, and the
+worst pin is a stack macro's. The grade's grid differs from A0's only in the
+M5 straps over its macros; its M9 straps, and so its supply pins, are A0's.
 
 The on-chip static IR-drop limit of 2.5% per rail is shared between the levels
 of the hierarchy, whose drops add. Since the bumps land on the block's own
 straps and no grid of the top lies between bump and block, the block takes the
-whole 2.5%, checked with its rails fed over the M9 straps at the workload's
-power, 4 mW for each bank and 2 mW for each stack macro. The top must therefore
+whole 2.5%, checked with its rails fed at the bumps' feed points of the worst
+offset at the workload's power, 4 mW for each bank and 2 mW for each stack
+macro (4.74 and 2.37 mW in the grade). The top must therefore
 add no metal between its bumps and the block's straps. A top that needs such
 metal takes its drop out of the 2.5% and has the block's grid checked again
 against the smaller share.

@@ -901,18 +901,73 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps (also across the macros' M4
-supply pins), M7 straps off the reserved tracks, and M8 and M9 straps. The
-block's supply pins are its M9 straps, on which the chip's bumps land (each rail
-on a 50 um square pitch, the two rails offset by half a pitch, with 16 um
-pads).
+supply pins), M7 straps off the reserved tracks, and M8 and M9 straps. VDD and
+VSS alternate every 2.7 um on M6, M8 and M9 (1.6 um wide on M8 and M9), and the
+M5 straps come in VDD and VSS pairs every 5.4 um. The block's supply pins are
+its M9 straps, on which the chip's bumps land.
 
 The requirement shares the static IR-drop limit of 2.5% per rail between the
 levels of the hierarchy. No grid of the top lies between bump and block, so the
 block takes the whole 2.5%, and the top adds no metal in that path. The sign-off
-check feeds each rail over its M9 straps, at the power of the testbench's
-workload run on the final netlist with 4 mW for each bank and 2 mW for each
-stack. Feeding the straps whole leaves out the drop along M9 between the bumps,
-which is not measured.
+check takes the drop at the power of the testbench's workload run on the final
+netlist, with 4 mW for each bank and 2 mW for each stack, feeding each rail at
+the points where the chip's bumps meet its M9 straps.
+
+Bumps and their offsets. The chip's bumps lie on one 50 um square grid per
+rail over the whole engine array, with 16 um pads. A pad feeds every M9 strap of
+its rail whose centre line lies under it, at three points spread over the pad's
+height. The array's pitch (244.80 x 183.60 um) is no multiple of 50 um, so each
+engine of the array sees each rail's grid at another offset, and the top
+chooses where the array starts: every offset can occur, and the two rails'
+offsets are independent. The limit holds for every engine, so each level is
+judged at the worst offset of each rail. The feed points change only where a
+pad's edge crosses a strap of its rail or a feed point crosses a strap's end,
+so the project's offset finder computes every case of each rail from those
+breakpoints (504 VDD and 510 VSS cases on A0's grid) and ranks them by feed
+points and by the longest way from a supply pin to a feed point; the sign-off
+command's power and IR checks then judge the worst candidates, and each
+level's sign-off configuration takes its worst offset of each rail. At the
+offset judged before (VDD grid origin at 25, 25 um from the tile's corner, VSS
+at 0, 0) A0's tile takes 20 VDD pads with 168 feed points; the worst VDD case
+takes 12 pads with 99 feed points, in a window 0.2 um wide, and the worst VSS
+case 15 pads with 108. In every worst case the pad rows miss the tile's bottom
+36 um, where the stack macros sit.
+
+Where the drop is taken. On A0's and B0's grid the worst offset puts the worst
+drop of both rails on a stack macro (2.24% VDD, 1.98% VSS, record IR drop at
+the bump offsets), and the drop there is mostly local: a stack macro's supply
+pins are M4 stripes, crossed by one VDD and one VSS M5 strap of the core grid,
+so its whole current leaves through one strap and its vias, while the standard
+cells around it sit about a third lower. The grade's higher macro powers and
+clock raise that to 2.66% on VDD, and on VSS its worst case falls on a cluster
+of clock buffers at the top edge, far from the pad rows, where the current of
+a few strong cells leaves through the rails' via stacks to the nearest M5
+straps: 2.60%, with the rows around it at about 1.3%.
+
+The grade's grid. The grade, a full-mask derivative, gives every macro M5
+straps of its own: VDD and VSS alternating every 0.576 um (each rail every
+1.152 um, 24 M5 tracks), 0.12 um wide, on M5 tracks, the first centred 0.42
+um from the macro's edge so that all lie inside the span of the macro's M4
+supply pins, each joined by vias to the pin stripes it crosses and to the M6
+straps above. They take the place of the core grid's M5 straps over the
+macro. A stack macro (8.36 um wide) is then crossed by 7 VDD and 7 VSS straps
+instead of one of each, and a bank macro (16.72 um) by 12 to 15 of each (core
+straps that cross a bank take the place of up to two). The derivation: with
+the core grid alone, the worst offset put the grade's VDD drop at 18.6 mV
+(2.66%) on a stack macro, against 12.9 mV at the worst standard cell; the
+local part, about 6 mV, is the path from the macro's pin stripes through the
+one M5 strap and its vias. Seven straps in parallel cut that path's
+resistance several times over and leave the drop of the grid around the
+macro. The straps take 5 or 6 of every 12 M5 tracks over the macros, which
+signals cross the macros on; the layout routed with as little overflow as
+before and no router violation (record IR drop at the bump offsets). Denser
+core M5 straps (every 2.7 um, which doubles the rails' via stacks) gained a
+further 0.03 points in a trial and cost 15 ps of setup, so they were left
+out. A0's and B0's grids are unchanged, since both pass at their worst
+offsets. At the grade's worst offsets
+the drop is 2.06% on VDD and 1.85% on VSS, both on a stack macro, against
+2.66% and 2.60% with A0's grid (layout runs G-6 and G-3). The figures are
+estimates, since the macros' views and powers are typical only.
 
 Clock tree
 ----------

@@ -410,3 +410,25 @@ fail once on a bad input: the scan, reset, layout and equivalence checks on
 faults planted in a copy of the grade's results by the grade's sign-off
 configuration, and the pin comparison on the grade's first layout, whose
 pins the pin placer had moved.
+
+The grade's macro straps (``make check-g1066-macro-straps``, in ``make
+check-g1066``) are checked on its routed DEF: at least 7 straps of each rail
+over each stack macro and 12 over each bank macro, each on an M5 track,
+inside the span of the macro's supply pins and with vias down to the pins
+and up to M6. It was seen to fail on A0's routed DEF, which has no macro
+straps (no macro with more than one strap of a rail).
+
+Bump offsets
+============
+
+The finder of the bump grid's offsets (``scripts/bump_offsets.py``) has a
+self-test on small made-up DEFs (``make check-bump-offsets``, in CI): its
+fewest feed points per rail must equal those of a sweep in 0.05 um steps
+through the listed origin, where a sweep in 5 um steps finds more; the file
+it writes for ``rank:1`` must equal the one for the listed origin, with the
+generator and the offsets in its header; and four bad inputs must fail with
+their reason (a DEF without a die area, one without M9 straps of VSS, an
+origin at which no feed point lies on a strap, a rank that does not exist).
+The static IR drop itself is the sign-off command's; the candidates that
+it judged and each level's worst offsets are in record IR drop at the bump
+offsets.

@@ -196,12 +196,64 @@ estimates.
      - 11,710
      - 172 (from the netlist)
      - Speed grade 1066 closure
+   * - G-T1
+     - final
+     - +31.5
+     - 0
+     - +10.4
+     - 26 over derated
+     - 0
+     - 11,694
+     - 151 (from the netlist)
+     - IR drop at the bump offsets
+   * - G-T2
+     - final
+     - +16.0
+     - 0
+     - +10.1
+     - 24 over derated
+     - 0
+     - 11,683
+     - 171 (from the netlist)
+     - IR drop at the bump offsets
+   * - G-4
+     - final
+     - +19.1
+     - 0
+     - +10.1
+     - 23 over derated
+     - 0
+     - 11,684
+     - 192 (from the netlist)
+     - IR drop at the bump offsets
+   * - G-6
+     - final
+     - +19.1
+     - 0
+     - +10.1
+     - 23 over derated
+     - 0
+     - 11,684
+     - 210 (from the netlist)
+     - IR drop at the bump offsets
 
 Runs G-1 to G-3 are the speed grade 1066 (``make g1066-gds``, variant
 g1066), all from one netlist synthesized at 0.9375 ns: G-1 with A0's pin
 regions and the released flow unchanged, G-2 with A0's pins, G-3 with A0's
 pins and the hold ECO after detailed routing; their slack is read against the
 grade's period.
+
+G-T1, G-T2 and G-4 are the grade with M5 straps of its own over every macro
+(record IR drop at the bump offsets): G-T1 a trial with the straps at a
+quarter pitch from the macro's edge and off the M5 tracks, G-T2 the same with
+the core grid's M5 straps every 2.7 um in place of 5.4, and G-4 the committed
+grid (straps on tracks and inside the pins' span), whose sign-off run failed
+on slew at two inverters; G-6 adds the routed ECO stage's resizing of those
+two (commit 6916fa0) and is the grade's layout from then on. A run between
+them (G-5) tried a slew repair by the flow's own timer, which found nothing
+to mend; its layout was not kept. G-T1 and G-T2 ran from the working tree in
+variants of their own (``G1066_VARIANT``); the setting that G-T2 used for
+the core M5 pitch was not kept. G-4 is ``make g1066-gds`` at commit 83f0f0d.
 
 The release run of commit 52e44f3 (record Release 1.0) rebuilt the DEF of
 runs 12 and B0-2 byte for byte, as did the clean-checkout run of commit
