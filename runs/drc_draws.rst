@@ -13,7 +13,12 @@ CONFIG -j 6 --only drc --seed N --out build/signoff/drc_seeds/REV_seedN``
   the release run's (sha256 ``da187a15...``);
 - B0: likewise (``4c2ffe83...``);
 - grade 1066: layout run G-3 (DEF ``e6d2a2e2...``, GDS ``b6f3b58b...``), the
-  layout of its sign-off run.
+  layout of its sign-off run then;
+- grade 1066, G-6: the layout with the grade's own macro straps (DEF
+  ``1de96fa2...``, GDS ``42fbbbd5...``), on 2026-12-24 from 05:06 UTC, one
+  seed after another with ``-j 4`` at low priority beside other runs, as
+  ``--out build/signoff/drc_seeds/g6_seedN`` (16 to 27 minutes each); record
+  IR drop at the bump offsets.
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +89,32 @@ CONFIG -j 6 --only drc --seed N --out build/signoff/drc_seeds/REV_seedN``
      - PASS
      - 0
      - 56,907
+   * - Grade 1066, G-6
+     - 1
+     - PASS
+     - 0
+     - 58,354
+   * - Grade 1066, G-6
+     - 2
+     - PASS
+     - 0
+     - 57,399
+   * - Grade 1066, G-6
+     - 3
+     - PASS
+     - 0
+     - 57,971
+   * - Grade 1066, G-6
+     - 4
+     - PASS
+     - 0
+     - 58,372
 
 Every draw passed: in each, the GDS held every wire, via, pin and cell of
 the database, and the deck's 258 rules found no violation in the 95 windows
 judged. Together with the sign-off runs' own draws, the release run's for A0
 and B0 and run G-3's for the grade, that is five draws of 95 windows on each
-layout. The draws are made independently, so they may overlap: five draws of
+layout; G-6's fifth draw is that of release 1.2's sign-off run. The draws are made independently, so they may overlap: five draws of
 95 windows could cover the 475 windows once each only if no two shared a
 window, so windows that no draw picked are to be expected, and those were not
 run. No count of the distinct windows covered was made.
