@@ -291,7 +291,11 @@ no XOR against it. ``clk_fabric`` stays at 2.0 ns, and the scan shift mode at
 ``make handoff`` writes the grade's ten views into ``build/handoff/g1066``
 (``make handoff-g1066`` alone), under the same names as A0's, and reads each
 back as it does A0's. The figures below are from ``make handoff-g1066`` on
-layout run G-3 (record Speed grade 1066 closure).
+layout run G-3 (record Speed grade 1066 closure). The grade's layout is now
+run G-6 (its own macro straps, record IR drop at the bump offsets); release
+1.2's run wrote its views, read each back and matched its constraints on
+1,696 port paths in each mode, but the figures of this table were not taken
+again from G-6's views.
 
 .. list-table::
    :header-rows: 1
