@@ -99,8 +99,10 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ROUTE_INPUTS) fl
 # layout for sign-off
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+# the stream writer stamps the time of the write into the file; zeroed, a rebuild gives the same bytes
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def scripts/gds_stamps.py
 	$(FLOW_RUN) do-gds
+	$(PYTHON) scripts/gds_stamps.py $@
 
 # floorplan and scan targets held against the placed layout and the settings
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

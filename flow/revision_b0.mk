@@ -27,8 +27,9 @@ $(B0_RESULTS)/6_final.def: $(B0_RESULTS)/6_1_fill.odb flow/final_checks.tcl flow
 	test -s $(B0_REPORTS)/6_final_checks.rpt
 	cat $(B0_REPORTS)/6_final_checks.rpt
 
-$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.def
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.def scripts/gds_stamps.py
 	$(B0_FLOW_RUN) do-gds
+	$(PYTHON) scripts/gds_stamps.py $@
 
 # B0's sources: a copy of the tree with the patches of eco/ applied
 B0_TREE := $(BUILD)/b0/tree

@@ -169,6 +169,11 @@ check-counter-carry:
 check-excerpt:
 	bash tests/excerpt/test_excerpt.sh
 
+# self-test of the GDS date zeroing on small streams written by the test
+.PHONY: check-gds-stamps
+check-gds-stamps:
+	PYTHON=$(PYTHON) sh tests/gds_stamps/test_gds_stamps.sh
+
 # self-test of the bump-offset finder on small made-up DEFs
 .PHONY: check-bump-offsets
 check-bump-offsets:
