@@ -43,9 +43,11 @@ signoff-early: place
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets, the B0 patches applied to a copy, the speed
 # grade 1066 synthesized and placed with its constraints on the placed layout,
-# and the self-tests of the excerpt writer and the bump-offset finder
+# and the self-tests of the excerpt writer, the bump-offset finder and the
+# GDS date zeroing
 CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
-CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets
+CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets \
+	check-gds-stamps check-power-breakdown
 
 ci:
 	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"

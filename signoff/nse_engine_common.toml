@@ -124,3 +124,9 @@ names = [
     "load_data[122]", "load_data[123]", "load_data[124]", "load_data[125]"
 ]
 reason = "bits of the load beat above the record fields that the beat ignores"
+
+# power, and the static IR drop at that power, over the workload's saturated
+# window (64 of its 128 queries) that the testbench prints, not the whole run
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,0 +1,34 @@
+# power and IR drop over the workload's saturated window, each level in a
+# folder of its own (the configurations take the window from [power]); then
+# B0's breakdown by unit, class and kind from its window run
+WINDOW_JOBS ?= 4
+WINDOW_CONFIG_a0 = $(SIGNOFF_CONFIG)
+WINDOW_CONFIG_b0 = $(SIGNOFF_B0_CONFIG)
+WINDOW_CONFIG_g1066 = $(G1066_SIGNOFF_CONFIG)
+WINDOW_LAYOUT_a0 := gds bump-sources-current-a0
+WINDOW_LAYOUT_b0 := b0-gds bump-sources-current-b0
+WINDOW_LAYOUT_g1066 := g1066-gds bump-sources-current-g1066
+
+.PHONY: power-window power-window-% power-breakdown-b0 check-power-breakdown
+
+power-window: power-window-a0 power-window-b0 power-window-g1066
+
+power-window-%:
+	$(MAKE) --no-print-directory $(WINDOW_LAYOUT_$*)
+	signoff run $(WINDOW_CONFIG_$*) --only power,ir -j $(WINDOW_JOBS) --out build/signoff/win_$*
+
+BREAKDOWN_DIR := build/breakdown/b0
+BREAKDOWN_RUN := build/signoff/win_b0
+BREAKDOWN_LIBS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+	$(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,$(group)_$(vt)_TT_nldm_*.lib*)))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+power-breakdown-b0:
+	@test -s $(BREAKDOWN_RUN)/power/instances.tsv || { echo "FAIL power breakdown: no window run of B0 (make power-window-b0)"; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_RUN)/power/instances.tsv $(B0_RESULTS)/6_final.v $(BREAKDOWN_DIR) \
+		--report $(BREAKDOWN_RUN)/report.json --activity $(BREAKDOWN_RUN)/activity/activity.tcl \
+		--limits signoff/nse_engine.limits.toml --liberty $(BREAKDOWN_LIBS)
+
+# self-test of the grouping on a small made-up design
+check-power-breakdown:
+	PYTHON=$(PYTHON) sh tests/power_breakdown/test_power_breakdown.sh
