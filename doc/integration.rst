@@ -116,7 +116,9 @@ Any origin of the engine array is allowed, and so is any offset between the
 two rails' bump grids: each level was judged at the worst offset of each rail
 over the tile, found among every case of the offset (record IR drop at the
 bump offsets). The worst offsets, given as the bump grid's origin from the
-tile's lower left corner, and the drops there:
+tile's lower left corner, and the drops there at the power of the workload's
+saturated window (runs W-A0, W-B0 and W-G6, record Power and IR over the
+saturated window; A0's and B0's drops differ by under 0.002 points):
 
 .. list-table::
    :header-rows: 1
@@ -133,25 +135,25 @@ tile's lower left corner, and the drops there:
      - (46.860, 46.817)
      - 12
      - 99
-     - 2.24%
+     - 2.25%
    * - A0, B0
      - VSS
      - (44.160, 46.817)
      - 15
      - 108
-     - 1.98%
+     - 1.99%
    * - Grade 1066
      - VDD
      - (48.060, 46.817)
      - 12
      - 99
-     - 2.06%
+     - 2.07%
    * - Grade 1066
      - VSS
      - (0.760, 46.817)
      - 15
      - 108
-     - 1.85%
+     - 1.86%
 
 At each of these offsets the tile's bottom 41 um holds no feed point, and the
 worst pin is a stack macro's. The grade's grid differs from A0's only in the
@@ -161,11 +163,20 @@ The on-chip static IR-drop limit of 2.5% per rail is shared between the levels
 of the hierarchy, whose drops add. Since the bumps land on the block's own
 straps and no grid of the top lies between bump and block, the block takes the
 whole 2.5%, checked with its rails fed at the bumps' feed points of the worst
-offset at the workload's power, 4 mW for each bank and 2 mW for each stack
-macro (4.74 and 2.37 mW in the grade). The top must therefore
+offset at the power of the workload's saturated window, with 4 mW for each
+bank and 2 mW for each stack macro (4.74 and 2.37 mW in the grade). The top must therefore
 add no metal between its bumps and the block's straps. A top that needs such
 metal takes its drop out of the 2.5% and has the block's grid checked again
 against the smaller share.
+
+The block's power at the typical corner over the workload's saturated
+window, the figure for the array's budget, is 100.15 mW for A0, 100.14 mW for
+B0 and 118.16 mW for the grade (runs W-A0, W-B0 and W-G6). Of this the SRAM
+macros take 81.16 mW (95.85 mW in the grade): the fixed power above and
+their timing views' clock-pin energy, which does not depend on the traffic.
+The standard cells take 18.99, 18.98 and 22.31 mW. These are estimates, for
+the reasons the record gives. The whole workload run averages about 2% less
+(98.1 mW for B0).
 
 Scan and test
 =============
@@ -290,12 +301,9 @@ no XOR against it. ``clk_fabric`` stays at 2.0 ns, and the scan shift mode at
 
 ``make handoff`` writes the grade's ten views into ``build/handoff/g1066``
 (``make handoff-g1066`` alone), under the same names as A0's, and reads each
-back as it does A0's. The figures below are from ``make handoff-g1066`` on
-layout run G-3 (record Speed grade 1066 closure). The grade's layout is now
-run G-6 (its own macro straps, record IR drop at the bump offsets); release
-1.2's run wrote its views, read each back and matched its constraints on
-1,696 port paths in each mode, but the figures of this table were not taken
-again from G-6's views.
+back as it does A0's. The figures below are from the hand-off views that
+release 1.2's run wrote for the grade's layout G-6 (its own macro straps,
+record IR drop at the bump offsets), and A0's and B0's from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +324,7 @@ again from G-6's views.
    * - Netlist and layout
      - A0's
      - A0's cells, metal and vias changed on M1 to M7
-     - its own, 75,120 instances in the routed netlist
+     - its own, 75,164 instances in the routed netlist
    * - Outline, pins, macros, power grid, M7 reservation
      - 244.80 x 183.60 um, 433 signal pins
      - as A0
@@ -337,7 +345,7 @@ again from G-6's views.
    * - Minimum ``clk_core`` period in the timing models, slow and fast
      - 1,058.0 ps, 588.3 ps
      - from B0's hand-off
-     - 910.0 ps, 521.3 ps
+     - 918.4 ps, 520.4 ps
    * - Hand-off views
      - ``build/handoff/a0``
      - ``build/handoff/b0``, with the XOR against A0
@@ -346,25 +354,22 @@ again from G-6's views.
 In that run every view of the grade read back: the netlist's 433 ports and
 the abstract's 433 signal pins against them, the same arcs in both models
 (216 clock-to-output, 232 setup and 231 hold arcs, as B0's), every one of the
-108 outputs faster at the fast corner (at most 0.66 of the slow), parasitics
+108 outputs faster at the fast corner (at most 0.62 of the slow), parasitics
 on every loaded net, and both modes' constraints without a warning, with no
 ``source`` command and with 858 port delays against reference pins each. The
 hand-off constraints of each mode gave the same end points and slack as the
-grade's own constraint files on 1,017 port paths in the functional mode and
-1,017 in the shift mode. That comparison kept up to 200 paths a clock group,
-so it did not reach every input's setup path (for A0 and B0 alike): in a
-probe on the grade's first layout (run G-1), a planted late delay on
-``query_valid`` 100 ps under its budget passed it, while delays over the
-budget on ``query_valid`` and ``result_ready`` failed it. It now also compares
-the worst setup and hold path of each port on its own: on G-3 the grade's
-files matched on 1,696 port paths in each mode (A0 1,694, B0 1,696, on the
-release run's layouts), and the same planted delay, 345 ps in place of 445 ps
-in a copy of the grade's functional file, failed it (``port from max
-query_valid u_dispatch.query_ready ...`` 227.22 against 327.22 ps).
+grade's own constraint files on 1,696 port paths in the functional mode and
+1,696 in the shift mode (A0 1,694, B0 1,696). The comparison takes the worst
+setup and hold path of each port on its own, beside up to 200 paths a clock
+group. Before it did, it missed a planted late delay on ``query_valid`` 100
+ps under its budget in a probe on the grade's first layout (run G-1); on G-3
+the same planted delay, 345 ps in place of 445 ps in a copy of the grade's
+functional file, failed it (``port from max query_valid
+u_dispatch.query_ready ...`` 227.22 against 327.22 ps). That probe was not
+repeated on G-6.
 
 A top that carries the grade takes its port timing from the grade's own
 models: the port budgets are the same as A0's, but the block's internal
 delays behind the ports are its own. Since the pins, outline, grid and
-supply pins are A0's, the grade's abstract equals A0's line for line but for
-its comment header (compared on the views of that run), and drops into A0's
-place.
+supply pins are A0's, the grade's abstract equals A0's byte for byte
+(compared on the views of release 1.2's run), and drops into A0's place.

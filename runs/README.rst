@@ -267,3 +267,9 @@ Runs 1 to 3 used an earlier netlist (15,091 flops) and timed the two scan
 lockup paths between the clocks, which the functional constraints now bound as
 crossings. Runs 4 to 10 used the next netlist (15,118 flops). Figures marked
 as not kept were overwritten by the next run before they were copied.
+
+Sign-off runs of parts of the checks are kept in their records, not in this
+table: the IR runs at the bump offsets (record IR drop at the bump offsets)
+and the power and IR runs over the workload's saturated window, W-A0, W-B0
+and W-G6, on release 1.2's layouts of A0, B0 and the grade (record Power and
+IR over the saturated window).
