@@ -49,7 +49,8 @@ DEF is layout run G-6's (``1de96fa2...``), with its own M5 straps over every
 macro and the slew ECO of its routed stage. Its GDS (sha256 ``fa68f251...``)
 is not byte-identical to the working build's (``42fbbbd5...``), on which the
 four DRC draws of G-6 ran; the two were not compared further, and the release
-run's own DRC draw passed on its GDS.
+run's own DRC draw passed on its GDS. A later comparison found them to differ
+only in the date records and equal on every layer (record GDS date stamps).
 
 CI from a clean clone of commit f3f79b6 (the release commit with the
 documents that followed it), with an empty HOME and at low priority beside
