@@ -56,3 +56,9 @@ sim-verilator: $(SIM_DIR)/verilator/Vnse_engine_tb
 	done; \
 	echo "sim: every run took $$(( $$(date +%s) - start )) s"; \
 	test -z "$$failed"
+
+# the workload with the bus monitor as a second top, which dumps the buses to a VCD
+# $(call idle_toggles_simulate,FILE_LIST,VCD,LOG)
+idle_toggles_simulate = poppy sim -f $(1) --top nse_engine_tb --top bus_idle_dump --seed $(SIM_SEED) \
+	--threads $(IDLE_SIM_THREADS) --timescale 1ns/1ps +test=workload +period_ns=$(SIM_PERIOD_NS) \
+	+bus_idle_vcd=$(2) > $(3) 2>&1
