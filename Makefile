@@ -47,7 +47,7 @@ signoff-early: place
 # GDS date zeroing
 CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
 CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets \
-	check-gds-stamps check-power-breakdown
+	check-gds-stamps check-power-breakdown check-clock-activity check-bus-idle-toggles
 
 ci:
 	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"

@@ -96,6 +96,60 @@ def read_activity(path, names):
     return wanted
 
 
+def read_table(path, columns):
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        missing = [name for name in columns if name not in header]
+        if missing:
+            raise BreakdownError(f"{path}: no column {', '.join(missing)}")
+        rows = []
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise BreakdownError(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+            rows.append(dict(zip(header, fields)))
+    if not rows:
+        raise BreakdownError(f"{path}: no rows")
+    return rows
+
+
+def registers_by_unit(flops_path, clock_only_path, out):
+    """Gated and ungated flops of each unit, with their load rates and clock-pin power."""
+    power = {row["instance"]: float(row["internal_w"])
+             for row in read_table(clock_only_path, ["instance", "internal_w"])}
+    units = collections.defaultdict(lambda: {"gated": [], "ungated": []})
+    groups = collections.defaultdict(list)
+    for row in read_table(flops_path, ["instance", "gate", "load_rate"]):
+        unit = name_unit(row["instance"])
+        if unit is None:
+            raise BreakdownError(f"flop {row['instance']} is in no known unit")
+        if row["instance"] not in power:
+            raise BreakdownError(f"flop {row['instance']} has no clock-only power")
+        try:
+            rate = float(row["load_rate"])
+        except ValueError:
+            raise BreakdownError(f"flop {row['instance']}: load rate '{row['load_rate']}'")
+        units[unit]["gated" if row["gate"] != "-" else "ungated"].append((rate, power[row["instance"]]))
+        if row["gate"] == "-":
+            group = re.sub(r"(\[\d+\])?(\$_\w+)?$", "", row["instance"])
+            groups[(unit, group)].append((rate, power[row["instance"]]))
+    with open(out.replace(".tsv", "_ungated_groups.tsv"), "w") as handle:
+        handle.write("unit\tgroup\tbits\tmean_load_rate\tmax_load_rate\tclock_pin_mw\n")
+        for (unit, group), flops in sorted(groups.items(), key=lambda item: -sum(p for _, p in item[1])):
+            rates = [r for r, _ in flops]
+            handle.write(f"{unit}\t{group}\t{len(flops)}\t{sum(rates) / len(rates):.4f}\t{max(rates):.4f}\t"
+                         f"{sum(p for _, p in flops) * 1000:.4f}\n")
+    with open(out, "w") as handle:
+        handle.write("unit\tgated_flops\tgated_clock_pin_mw\tungated_flops\tungated_mean_load_rate\t"
+                     "ungated_under_1pct\tungated_clock_pin_mw\tungated_idle_clock_pin_mw\n")
+        for unit in sorted(units, key=lambda u: -sum(p for _, p in units[u]["ungated"])):
+            gated, ungated = units[unit]["gated"], units[unit]["ungated"]
+            mean = sum(r for r, _ in ungated) / len(ungated) if ungated else 0.0
+            idle = [(r, p) for r, p in ungated if r < 0.01]
+            handle.write(f"{unit}\t{len(gated)}\t{sum(p for _, p in gated) * 1000:.4f}\t{len(ungated)}\t{mean:.4f}\t"
+                         f"{len(idle)}\t{sum(p for _, p in ungated) * 1000:.4f}\t{sum(p for _, p in idle) * 1000:.4f}\n")
+
+
 def read_macro_limits(path):
     with open(path, "rb") as handle:
         limits = tomllib.load(handle)
@@ -339,6 +393,8 @@ def main(argv):
     parser.add_argument("--activity", required=True, help="the power run's activity file")
     parser.add_argument("--limits", required=True, help="the limits that state the macros' fixed power")
     parser.add_argument("--clock-pin-pj", type=float, default=1.345, help="the views' energy per clock edge")
+    parser.add_argument("--flops", help="the clock trace's flop table, for the registers by unit")
+    parser.add_argument("--clock-only", help="the clock trace's clock-only instance power")
     args = parser.parse_args(argv)
 
     try:
@@ -346,6 +402,12 @@ def main(argv):
         outputs = read_directions(args.liberty)
         ports, instances, aliases = read_netlist(args.netlist, outputs)
         units = place_units(rows, ports, instances, aliases)
+        if args.flops or args.clock_only:
+            if not (args.flops and args.clock_only):
+                raise BreakdownError("--flops and --clock-only go together")
+            import os
+            os.makedirs(args.out, exist_ok=True)
+            registers_by_unit(args.flops, args.clock_only, f"{args.out}/registers.tsv")
     except (BreakdownError, OSError) as error:
         print(f"FAIL power breakdown: {error}")
         return 1

@@ -23,11 +23,12 @@ BREAKDOWN_LIBS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/a
 	$(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,$(group)_$(vt)_TT_nldm_*.lib*)))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-power-breakdown-b0:
+power-breakdown-b0: clock-activity-b0
 	@test -s $(BREAKDOWN_RUN)/power/instances.tsv || { echo "FAIL power breakdown: no window run of B0 (make power-window-b0)"; exit 1; }
 	$(PYTHON) scripts/power_breakdown.py $(BREAKDOWN_RUN)/power/instances.tsv $(B0_RESULTS)/6_final.v $(BREAKDOWN_DIR) \
 		--report $(BREAKDOWN_RUN)/report.json --activity $(BREAKDOWN_RUN)/activity/activity.tcl \
-		--limits signoff/nse_engine.limits.toml --liberty $(BREAKDOWN_LIBS)
+		--limits signoff/nse_engine.limits.toml --liberty $(BREAKDOWN_LIBS) \
+		--flops $(CLOCK_DIR)/flops.tsv --clock-only $(CLOCK_DIR)/trace/clock_only_power.tsv
 
 # self-test of the grouping on a small made-up design
 check-power-breakdown:

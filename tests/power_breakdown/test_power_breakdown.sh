@@ -7,9 +7,11 @@ tool="$top/scripts/power_breakdown.py"
 python=${PYTHON:-python3}
 
 run() {
-    # $1 output folder, then instances, netlist, activity, report
-    $python "$tool" "$2" "$3" "$work/$1" --activity "$4" --report "$5" \
-        --limits "$here/limits.toml" --liberty "$here/cells.lib"
+    # $1 output folder, then instances, netlist, activity, report and any options
+    out=$1 instances=$2 netlist=$3 activity=$4 report=$5
+    shift 5
+    $python "$tool" "$instances" "$netlist" "$work/$out" --activity "$activity" --report "$report" \
+        --limits "$here/limits.toml" --liberty "$here/cells.lib" "$@"
 }
 
 # the AND gate feeds a register of dispatch and one of result merge, the
@@ -25,6 +27,16 @@ if run good "$here/instances.tsv" "$here/design.v" "$here/activity.tcl" "$here/r
     if [ "$got" = "$want" ]; then pass "good: classes"; else miss "good: classes '$got'"; fi
 else
     miss "good: failed"; cat "$work/good.msg"
+fi
+
+# registers by unit from the clock trace's tables
+if run registers "$here/instances.tsv" "$here/design.v" "$here/activity.tcl" "$here/report.json" \
+        --flops "$here/flops.tsv" --clock-only "$here/clock_only.tsv" >"$work/registers.msg"; then
+    got=$(awk -F'\t' 'NR > 1 { printf "%s:%s/%s/%s ", $1, $2, $4, $7 }' "$work/registers/registers.tsv")
+    want="dispatch:0/1/1.0000 result merge:1/0/0.0000 "
+    if [ "$got" = "$want" ]; then pass "registers: $got"; else miss "registers: '$got', not '$want'"; fi
+else
+    miss "registers: failed"; cat "$work/registers.msg"
 fi
 
 # bad inputs
@@ -57,5 +69,10 @@ expect_fail no_macro_activity "no activity for u_node_bank0.u_macro.clk" "$here/
 
 sed 's/"power_mw": 19.6/"power_mw": 20.6/' "$here/report.json" >"$work/other.json"
 expect_fail other_total "the cells sum to 13.0000 mW, the report's cells to 14.0000" "$here/instances.tsv" "$here/design.v" "$here/activity.tcl" "$work/other.json"
+
+sed 's/u_dispatch\.busy_q/u_mystery.busy_q/' "$here/flops.tsv" >"$work/mystery_flops.tsv"
+sed 's/u_dispatch\.busy_q/u_mystery.busy_q/' "$here/clock_only.tsv" >"$work/mystery_clock.tsv"
+expect_fail unknown_flop_unit "flop u_mystery.busy_q.* is in no known unit" "$here/instances.tsv" "$here/design.v" \
+    "$here/activity.tcl" "$here/report.json" --flops "$work/mystery_flops.tsv" --clock-only "$work/mystery_clock.tsv"
 
 test "$misses" -eq 0

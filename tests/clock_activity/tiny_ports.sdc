@@ -1,0 +1,1 @@
+set_load 0.001 [get_ports q]
