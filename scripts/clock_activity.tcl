@@ -215,14 +215,11 @@ source $::env(CLOCK_PORTS_SDC)
 set missing {}
 set annotated 0
 set toggling 0
-foreach port [get_ports *] {
-  set name [plain [get_full_name $port]]
-  if { [get_property $port direction] ne "input" } {
-    continue
-  }
+proc annotate { option object name } {
+  global activity clock_pins missing annotated toggling
   if { ![dict exists $activity $name] } {
     lappend missing $name
-    continue
+    return
   }
   lassign [dict get $activity $name] density duty
   if { ![dict exists $clock_pins $name] } {
@@ -230,8 +227,14 @@ foreach port [get_ports *] {
   } else {
     incr toggling
   }
-  set_power_activity -input_ports $port -density [expr {$density * 1e-9}] -duty $duty
+  set_power_activity $option $object -density [expr {$density * 1e-9}] -duty $duty
   incr annotated
+}
+
+foreach port [get_ports *] {
+  if { [get_property $port direction] eq "input" } {
+    annotate -input_ports $port [plain [get_full_name $port]]
+  }
 }
 set timer_inst [dict create]
 foreach inst [sta::network_leaf_instances] {
@@ -246,19 +249,7 @@ foreach inst [sta::network_leaf_instances] {
     if { [$pin is_pwr_gnd] || [$pin net] eq "NULL" } {
       continue
     }
-    set name [string map {/ .} [plain [get_full_name $pin]]]
-    if { ![dict exists $activity $name] } {
-      lappend missing $name
-      continue
-    }
-    lassign [dict get $activity $name] density duty
-    if { ![dict exists $clock_pins $name] } {
-      set density 0
-    } else {
-      incr toggling
-    }
-    set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
-    incr annotated
+    annotate -pins $pin [string map {/ .} [plain [get_full_name $pin]]]
   }
 }
 if { [llength $missing] } {

@@ -11,9 +11,12 @@ import argparse
 import collections
 import gzip
 import json
+import os
 import re
 import sys
 import tomllib
+
+from clock_activity import InputError, read_table
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -94,23 +97,6 @@ def read_activity(path, names):
     if missing:
         raise BreakdownError(f"{path}: no activity for {', '.join(missing[:3])}")
     return wanted
-
-
-def read_table(path, columns):
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        missing = [name for name in columns if name not in header]
-        if missing:
-            raise BreakdownError(f"{path}: no column {', '.join(missing)}")
-        rows = []
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                raise BreakdownError(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
-            rows.append(dict(zip(header, fields)))
-    if not rows:
-        raise BreakdownError(f"{path}: no rows")
-    return rows
 
 
 def registers_by_unit(flops_path, clock_only_path, out):
@@ -405,14 +391,12 @@ def main(argv):
         if args.flops or args.clock_only:
             if not (args.flops and args.clock_only):
                 raise BreakdownError("--flops and --clock-only go together")
-            import os
             os.makedirs(args.out, exist_ok=True)
             registers_by_unit(args.flops, args.clock_only, f"{args.out}/registers.tsv")
-    except (BreakdownError, OSError) as error:
+    except (BreakdownError, InputError, OSError) as error:
         print(f"FAIL power breakdown: {error}")
         return 1
 
-    import os
     os.makedirs(args.out, exist_ok=True)
     kinds = ["internal_w", "switching_w", "leakage_w", "total_w"]
     by_unit = collections.defaultdict(lambda: collections.Counter())
