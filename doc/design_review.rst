@@ -634,6 +634,73 @@ drop at the bump offsets).
        G-4 and G-6, fails on A0's layout (no macro has more than one strap
        of a rail).
 
+Review of revision C0's power plan
+==================================
+
+The plan's section Revision C0 and its draft limits (A0's with a goal of at
+most 90.0 mW on the sign-off power figure) were read by one reader with the
+requirements and the release 1.2 records. All four findings are serious. The
+draft limits were withdrawn and the plan corrected before C0's work starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The macros' timing views charge 1.345 pJ on every clock edge whatever
+       the chip enable, about 39 mW over the 16 clock pins on top of the
+       limits' 40 mW, while the standard cells draw about 19 mW. A goal of
+       90.0 mW asked for about 40% of the cells, and gating idle macros'
+       clocks would have met it from the views' clock energy alone.
+     - High
+     - C0's target is the cells' power (``power_mw - macro_power_mw``), the
+       macro part is recorded and may not rise, and the macros' clocks are
+       not gated.
+     - Record Power breakdown of B0: macro part per macro from run W-B0,
+       40.00 mW fixed and 38.70 mW clock-pin energy of 81.16 mW; cells
+       18.98 mW.
+   * - W2
+     - The power figure averaged the whole workload run, of which the
+       saturated window is under half, so busy power and static IR drop
+       read low on every released level, and idle-time gating would look
+       better than it is.
+     - High
+     - Power and IR of every level over the window
+       (``window_start_ns`` to ``window_end_ns``); C0's goal set from B0's
+       window figure.
+     - Record Power and IR over the saturated window: runs W-A0, W-B0 and
+       W-G6 beside release 1.2's whole-run figures; all under 2.5%.
+   * - W3
+     - The block leaks well under 1 mW, so threshold-voltage moves cannot
+       help, and a slack-driven downsizing pass shrinks ``scan_en``, reset
+       and spare nets that never switch, eating the slew margin that two
+       ``scan_en`` inverters of the grade already lacked.
+     - High
+     - Threshold moves count as no saving. Downsizing only on nets that
+       toggle in the workload, with ``scan_en``, resets and spares excluded.
+     - B0's cells leak 0.081 mW in run W-B0 (record Power breakdown of B0).
+       The flow's timer read no slew on the constant ``scan_en`` nets; the
+       routed ECO stage now lifts their case analysis while it repairs slew
+       (record Slew of the grade's scan enable inverters,
+       ``make check-g1066-scan-enable-slew``). The sign-off slew check after
+       C0's resize stage comes with C0.
+   * - W4
+     - The testbench matches result beats by tag and reports cycles as
+       window averages, and equivalence compares C0's netlist with C0's own
+       RTL, so an enable that misses a rare case can move a beat by a cycle
+       and pass every listed check.
+     - High
+     - A lockstep simulation of B0's and C0's RTL comparing every output in
+       every cycle on every run and seed, resets included, repeated on C0's
+       final netlist.
+     - Open: it comes with C0, and is to be seen to fail on a planted
+       one-cycle enable fault.
+
 Results
 =======
 

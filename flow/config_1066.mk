@@ -21,11 +21,16 @@ endif
 # G-4), so the same stage mends slew misses too, keeping 10% of the limit;
 # since the flow's timer read those two nets far under the limit, their
 # drivers are resized by name (flow/eco_resize_1066.txt)
+# the released layout keeps that list. The flow's timer gives no slew to
+# the scan enable tree, whose nets are constant under both modes' case
+# analysis; a new layout sets ECO_SLEW_SWITCHING_PORTS = scan_en in place
+# of the list, so that the stage counts and mends those nets as switching.
 ifneq ($(DESIGN_CONFIG),)
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)eco_hold.tcl
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_RESIZE_FILE = $(HOOK_DIR)eco_resize_1066.txt
+export ECO_SLEW_SWITCHING_PORTS =
 endif
 
 # power grid: every macro gets M5 straps of its own, VDD and VSS every

@@ -9,10 +9,13 @@
 # ECO_SLEW_MARGIN percent of the limit kept). Drivers listed in
 # ECO_RESIZE_FILE take the cell given there: the sign-off timer reads the
 # slew of their nets far higher than this one, which sees no miss to mend.
+# Ports listed in ECO_SLEW_SWITCHING_PORTS lose their case analysis while
+# slew is counted and mended, which finds those nets without a list.
 # Only new and resized cells
 # move, and only the nets they touch are routed again. A stage that finds
 # nothing to mend changes nothing.
 source [file dirname [info script]]/timing_report.tcl
+source [file dirname [info script]]/switching_cases.tcl
 
 set margin $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]
@@ -31,6 +34,12 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
+
+# case analysis lifted for slew
+set ::eco_switching_cases {}
+if { [info exists ::env(ECO_SLEW_SWITCHING_PORTS)] && $::env(ECO_SLEW_SWITCHING_PORTS) ne "" } {
+  set ::eco_switching_cases [switching_cases $::env(ECO_SLEW_SWITCHING_PORTS) {func shift}]
+}
 
 # extracted wires at both corners
 define_process_corner -ext_model_index 0 X
@@ -84,11 +93,16 @@ proc eco_slew_share {} {
 
 eco_extract
 set before [eco_worst_hold]
+lift_cases $::eco_switching_cases func
 set slew_before [eco_slew_misses]
 set share_before [eco_slew_share]
+hold_cases $::eco_switching_cases func
 set slew_margin [expr {$::env(ECO_SLEW_MARGIN) / 100.0}]
 set report [open $path w]
 puts $report [format "hold ECO: worst hold slack %.1f ps after detailed routing, margin %.1f ps" $before $margin]
+if { [llength $::eco_switching_cases] } {
+  puts $report "slew ECO: slew counted and mended with the case analysis of $::env(ECO_SLEW_SWITCHING_PORTS) lifted"
+}
 puts $report [format "slew ECO: %d pins over their slew limit after detailed routing, worst slack %.1f%% of the limit, margin %.0f%%" \
   $slew_before [expr {100 * $share_before}] $::env(ECO_SLEW_MARGIN)]
 close $report
@@ -143,7 +157,9 @@ foreach entry $resizes {
   [$block findInst [lindex $entry 0]] swapMaster $master
 }
 if { $share_before < $slew_margin } {
+  lift_cases $::eco_switching_cases func
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  hold_cases $::eco_switching_cases func
 }
 if { $before < $margin } {
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
@@ -196,8 +212,10 @@ set drc_count [detailed_route_num_drvs]
 
 eco_extract
 set after [eco_worst_hold]
+lift_cases $::eco_switching_cases func
 set slew_after [eco_slew_misses]
 set share_after [eco_slew_share]
+hold_cases $::eco_switching_cases func
 set report [open $path a]
 puts $report [format "hold ECO: %d cells added, %d resized, %d nets routed again, %d routing violations, worst hold slack %.1f ps" \
   [llength $new_insts] [llength $resized] $touched $drc_count $after]

@@ -13,7 +13,7 @@ G1066_CONFIG := flow/config_1066.mk
 # the flow variant's name; a trial of a change may run under another
 G1066_VARIANT ?= g1066
 G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=$(G1066_VARIANT) FLOW_CONFIG=$(G1066_CONFIG) FLOW_FLOORPLAN_INPUTS=flow/pins_a0.tcl \
-	FLOW_ROUTE_INPUTS="flow/eco_hold.tcl flow/eco_resize_1066.txt" \
+	FLOW_ROUTE_INPUTS="flow/eco_hold.tcl flow/switching_cases.tcl flow/eco_resize_1066.txt" \
 	NETLIST=$(G1066_NETLIST) CONSTRAINTS=$(G1066_FUNC_SDC) SHIFT_CONSTRAINTS=$(G1066_SHIFT_SDC)
 G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(G1066_VARIANT)
 
@@ -44,6 +44,7 @@ g1066-step-%:
 # the grade's path classes on a saved stage (3_place, 4_cts, 5_1_grt or
 # 6_final), written to the stage's reports as path_classes_STAGE.txt
 G1066_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/$(G1066_VARIANT)
+G1066_LOGS := $(FLOW_WORK)/logs/asap7/nse_engine/$(G1066_VARIANT)
 
 g1066-classes-%:
 	$(G1066_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/path_classes_run.tcl RUN_LOG_NAME_STEM=classes_$* \
@@ -60,7 +61,8 @@ G1066_CHECK = $(CHECK_MAKE) CHECK_RESULTS=$(G1066_RESULTS) CHECK_SYNTH_NETLIST=$
 
 .PHONY: check-g1066 check-g1066-macro-straps check-g1066-pins pins-a0 check-pins-a0 check-g1066-scan check-g1066-xprop check-g1066-layout g1066-equiv
 
-check-g1066: check-g1066-pins check-g1066-scan check-g1066-xprop check-g1066-layout check-g1066-macro-straps g1066-equiv
+check-g1066: check-g1066-pins check-g1066-scan check-g1066-xprop check-g1066-layout check-g1066-macro-straps g1066-equiv \
+	check-g1066-scan-enable-slew
 
 # the grade's own M5 straps over every macro, in its routed DEF: inside the
 # pins' span, on M5 tracks, with vias down to the pins and up to M6, at least
@@ -74,6 +76,74 @@ check-g1066-macro-straps:
 
 check-g1066-scan check-g1066-xprop check-g1066-layout: check-g1066-%:
 	$(G1066_CHECK) check-$*
+
+# the scan enable tree's slew on the routed database and its extraction, as
+# the routed ECO stage reads it with the case analysis of scan_en lifted,
+# held to the sign-off timer's reading of the same pins at SS. The flow's
+# extraction reads these nets up to about 3% slower than sign-off's, so 5% is
+# allowed either way.
+SLEW_SWITCHING_PORTS ?= scan_en
+SCAN_ENABLE_SLEW_REFERENCE ?= flow/scan_enable_slew_1066.txt
+SCAN_ENABLE_SLEW_TOLERANCE := 5
+SCAN_ENABLE_SLEW_REPORT ?= $(G1066_REPORTS)/scan_enable_slew.txt
+
+.PHONY: check-g1066-scan-enable-slew check-g1066-scan-enable-slew-faults g1066-scan-enable-slew-reference
+
+check-g1066-scan-enable-slew:
+	@rm -f $(SCAN_ENABLE_SLEW_REPORT)
+	@test -s $(G1066_RESULTS)/6_final.odb -a -s $(G1066_RESULTS)/6_final.spef \
+		|| { echo "FAIL scan enable slew: the grade's final database or its extraction is missing"; exit 1; }
+	@$(G1066_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/scan_enable_slew.tcl RUN_LOG_NAME_STEM=scan_enable_slew \
+		ECO_SLEW_SWITCHING_PORTS='$(SLEW_SWITCHING_PORTS)' SCAN_ENABLE_SLEW_REFERENCE=$(abspath $(SCAN_ENABLE_SLEW_REFERENCE)) \
+		SCAN_ENABLE_SLEW_TOLERANCE=$(SCAN_ENABLE_SLEW_TOLERANCE) SCAN_ENABLE_SLEW_REPORT=$(abspath $(SCAN_ENABLE_SLEW_REPORT)) > /dev/null 2>&1 \
+		|| echo "scan enable slew: the timer stopped, see $(G1066_LOGS)/scan_enable_slew.log"
+	@test -s $(SCAN_ENABLE_SLEW_REPORT) || { echo "FAIL scan enable slew: no report, see $(G1066_LOGS)/scan_enable_slew.log"; exit 1; }
+	@cat $(SCAN_ENABLE_SLEW_REPORT)
+	@tail -n 1 $(SCAN_ENABLE_SLEW_REPORT) | grep -q '^PASS scan enable slew'
+
+# the same check must fail with the flow's old setting, where no case
+# analysis is lifted, and on a reference that names a pin the layout lacks
+G1066_SLEW_FAULTS := $(G1066)/slew_faults
+
+check-g1066-scan-enable-slew-faults:
+	@mkdir -p $(G1066_SLEW_FAULTS)
+	@cp $(SCAN_ENABLE_SLEW_REFERENCE) $(G1066_SLEW_FAULTS)/missing_pin_reference.txt
+	@echo "rebuffer_absent/Y 130.0" >> $(G1066_SLEW_FAULTS)/missing_pin_reference.txt
+	@missed=""; \
+	for fault in old_setting missing_pin; do \
+	  case $$fault in \
+	    old_setting) arguments="SLEW_SWITCHING_PORTS="; says="FAIL scan enable slew: 5 of 5 pins";; \
+	    missing_pin) arguments="SCAN_ENABLE_SLEW_REFERENCE=$(G1066_SLEW_FAULTS)/missing_pin_reference.txt"; says="rebuffer_absent/Y .* FAIL no such pin";; \
+	  esac; \
+	  log=$(G1066_SLEW_FAULTS)/$$fault.log; \
+	  if $(MAKE) --no-print-directory check-g1066-scan-enable-slew $$arguments \
+	      SCAN_ENABLE_SLEW_REPORT=$(abspath $(G1066_SLEW_FAULTS))/$$fault.txt > $$log 2>&1; then \
+	    echo "FAIL fault $$fault: the check passed, see $$log"; missed="$$missed $$fault"; \
+	  elif ! grep -q "$$says" $$log; then \
+	    echo "FAIL fault $$fault: the check failed without '$$says', see $$log"; missed="$$missed $$fault"; \
+	  else \
+	    echo "PASS fault $$fault: $$(grep -m 1 "$$says" $$log)"; \
+	  fi; \
+	done; \
+	test -z "$$missed"
+
+# the reference, read by the sign-off timer's own engine on a sign-off run's
+# layout and SS extraction (the grade's last full run by default; the
+# committed file is release 1.2's run); the run's worst slew pin must read as
+# its report gives it
+G1066_SLEW_RUN ?= build/signoff/nse_engine_1066
+G1066_SLEW_RUN_NAME ?= in build/signoff/nse_engine_1066
+G1066_SLEW_DRIVERS := rebuffer16259 rebuffer15829
+G1066_SLEW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+g1066-scan-enable-slew-reference:
+	@mkdir -p $(G1066)
+	@SLEW_SIGNOFF_RUN=$(G1066_SLEW_RUN) SLEW_RUN_NAME='$(G1066_SLEW_RUN_NAME)' SLEW_SDC=$(G1066_FUNC_SDC) \
+		SLEW_DRIVERS='$(G1066_SLEW_DRIVERS)' SLEW_LIBS='$(G1066_SLEW_LIBS)' SLEW_REFERENCE=$(SCAN_ENABLE_SLEW_REFERENCE) \
+		openroad -no_splash -no_init -threads 4 -exit scripts/scan_enable_slew_reference.tcl > $(G1066)/scan_enable_slew_reference.log 2>&1 \
+		|| { echo "FAIL scan enable slew reference: see $(G1066)/scan_enable_slew_reference.log"; exit 1; }
+	@cat $(SCAN_ENABLE_SLEW_REFERENCE)
 
 g1066-equiv: $(G1066_TREE)/design.json
 	@mkdir -p $(G1066)
