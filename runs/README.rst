@@ -255,6 +255,14 @@ to mend; its layout was not kept. G-T1 and G-T2 ran from the working tree in
 variants of their own (``G1066_VARIANT``); the setting that G-T2 used for
 the core M5 pitch was not kept. G-4 is ``make g1066-gds`` at commit 83f0f0d.
 
+Two trials of the grade ran in variants of their own from the released
+synthesized netlist (record Slew of the grade's scan enable inverters):
+``slewtrial`` with the routed ECO stage's new setting left empty, whose
+final DEF equals G-6's byte for byte, and ``slewtrial_on`` with the case
+analysis of ``scan_en`` lifted and no by-name list (setup +19.2 ps, hold
++10.1 ps in the flow's final report, no router violation). Their layouts
+were not kept.
+
 The release run of commit 52e44f3 (record Release 1.0) rebuilt the DEF of
 runs 12 and B0-2 byte for byte, as did the clean-checkout run of commit
 3115c37. Run 11 is the clean-checkout build of commit 3e8e8e4, whose DEF and netlist
