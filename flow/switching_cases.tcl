@@ -26,26 +26,27 @@ proc switching_cases { names modes } {
   return $cases
 }
 
+# lifted for slew, held again for everything else
 proc lift_cases { cases home } {
-  if { [llength $cases] == 0 } {
-    return
-  }
-  foreach case $cases {
-    lassign $case mode port value
-    set_mode $mode
-    unset_case_analysis $port
-  }
-  set_mode $home
+  set_cases $cases $home lift
 }
 
 proc hold_cases { cases home } {
+  set_cases $cases $home hold
+}
+
+proc set_cases { cases home action } {
   if { [llength $cases] == 0 } {
     return
   }
   foreach case $cases {
     lassign $case mode port value
     set_mode $mode
-    set_case_analysis $value $port
+    if { $action eq "lift" } {
+      unset_case_analysis $port
+    } else {
+      set_case_analysis $value $port
+    }
   }
   set_mode $home
 }
