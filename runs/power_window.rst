@@ -16,9 +16,10 @@ Runs
 
 Each level's power and IR checks ran alone on its release 1.2 layout, at its
 worst bump offsets (the committed feed points), in a folder of its own, side
-by side on 4 threads each (``make power-window-a0``, ``-b0``, ``-g1066``,
-that is ``signoff run signoff/LEVEL.toml --only power,ir -j 4 --out
-build/signoff/win_LEVEL``). The DEFs they read are byte for byte those of
+by side on 4 threads each, started together at 10:53 UTC on 2026-12-24
+(``signoff run signoff/LEVEL.toml --only power,ir -j 4 --out
+build/signoff/win_LEVEL``, the command that ``make power-window-a0``,
+``-b0`` and ``-g1066`` now run). The DEFs they read are byte for byte those of
 release 1.2's run (SHA-256 of ``6_final.def`` compared with the clean-checkout
 build of that release). The whole-run figures beside them are release 1.2's
 run.
