@@ -1246,3 +1246,49 @@ Power
 
 The static IR-drop limit stays at 2.5% per rail. The macros' powers scale with
 the clock: 4.74 mW for each bank and 2.37 mW for each stack.
+
+Revision C0
+===========
+
+Revision C0 (``nse_engine_c0``) is an all-layer revision of B0 that draws less
+power in its standard cells. It has B0's function, cycle for cycle at every
+port, at B0's clocks (``clk_core`` at 1.1111 ns, ``clk_fabric`` at 2.0 ns),
+and it sits in A0's tile with A0's pins, macro places and orientations, bump
+grid, power grid and M7 reservation, so it takes A0's place in the array. It
+is synthesized and laid out anew from B0's RTL with C0's patches (``c0/``, one
+a unit), and keeps spare groups of at least 2% for its own later metal
+changes. Every target of this specification holds for it as for A0; its power
+goals are in its limits (power over the saturated window, less the macros'
+fixed part, at most 16.9 mW; the macro part at least 80.25 mW).
+
+Clock gating
+------------
+
+C0 adds clock gates, all ``nse_clock_gate`` with the test enable on
+``scan_en``, to the register groups that load rarely (plan: Revision C0 clock
+gating plan). The macros' clocks, the spare flops, the synchronizers and the
+crossings' holding registers stay ungated.
+
+- Each context has six gates in place of one: query, radius, count, stack,
+  stream and control. Only the control gate, which holds every context
+  register with a reset, is enabled by the reset. The registers behind the
+  other five have no reset and load during a reset only on their own events,
+  as they do in B0.
+- The radius controller, the dispatch, the loader, the result registers, the
+  lanes' summary registers, the other-bank masks and the register port get
+  gates of their own. Where a group has a reset, its gate's enable holds the
+  reset, so that one edge of the reset still clears every register that has
+  one.
+
+The core reset's timing (section Core reset) is unchanged: every register
+with a reset is cleared on the first edge of the synchronized reset.
+
+Port timing
+-----------
+
+The budgets are A0's. C0 adds two paths from input ports to clock gates, each
+within the port's time inside: ``query_valid`` with the ready registers into
+the gate of the query beat register, and ``load_valid`` into the gate of the
+load beat registers. The beat registers stay right behind their pins and are
+timed at the gated clock's arrival. The gate of ``result_data`` takes
+``result_ready`` through the merge's pop logic, as its data enable did in B0.

@@ -1,0 +1,25 @@
+# revision C0: A0's flow settings, in A0's tile, with A0's pins and power
+# grid; C0's own settings follow. The project's make file includes every
+# flow/*.mk, where DESIGN_CONFIG is unset and this file adds nothing.
+ifneq ($(DESIGN_CONFIG),)
+include $(dir $(DESIGN_CONFIG))config.mk
+endif
+
+# pins: A0's, placed at the floorplan from the commands written from A0's
+# final DEF, as the speed grade places them
+ifneq ($(DESIGN_CONFIG),)
+export FOOTPRINT_TCL = $(HOOK_DIR)pins_a0.tcl
+endif
+
+# routed ECO stage: hold to 10 ps at both corners in both modes, slew with
+# 10% of the limit kept. It takes the flow's dont-use list, which the detailed
+# routing step does not set, and counts the scan enable tree as switching, so
+# that its slew is mended without a list of drivers by name.
+ifneq ($(DESIGN_CONFIG),)
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)eco_hold.tcl
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_RESIZE_FILE =
+export ECO_SLEW_SWITCHING_PORTS = scan_en
+export ECO_DONT_USE = 1
+endif
