@@ -16,8 +16,18 @@
 # nothing to mend changes nothing.
 source [file dirname [info script]]/timing_report.tcl
 source [file dirname [info script]]/switching_cases.tcl
+source [file dirname [info script]]/eco_power.tcl
+
+# the flow's dont-use list, which the detailed routing step leaves unset;
+# a level that sets ECO_DONT_USE repairs only with the cells the flow allows
+if { [info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) ne "" && $::env(ECO_DONT_USE) } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set margin $::env(ECO_HOLD_MARGIN)
+# a level that sets ECO_RECOVER_POWER sizes cells down on paths with setup
+# slack beyond ECO_POWER_SETUP_MARGIN first (flow/eco_power.tcl)
+set recover [expr { [info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne "" && $::env(ECO_RECOVER_POWER) }]
 set block [ord::get_db_block]
 set path $::env(REPORTS_DIR)/5_2_eco_hold.rpt
 file delete $path
@@ -125,7 +135,7 @@ if { [info exists ::env(ECO_RESIZE_FILE)] && $::env(ECO_RESIZE_FILE) ne "" } {
   close $handle
 }
 
-if { $before >= $margin && $share_before >= $slew_margin && [llength $resizes] == 0 } {
+if { !$recover && $before >= $margin && $share_before >= $slew_margin && [llength $resizes] == 0 } {
   set report [open $path a]
   puts $report "hold ECO: nothing to mend"
   close $report
@@ -155,6 +165,17 @@ foreach entry $resizes {
     error "slew ECO: no cell [lindex $entry 1]"
   }
   [$block findInst [lindex $entry 0]] swapMaster $master
+}
+if { $recover } {
+  set kept [eco_recover_power $block $::env(ECO_POWER_SETUP_MARGIN)]
+  set report [open $path a]
+  puts $report [format "power ECO: cells sized down on paths with over %.1f ps of setup slack, %d cells of constant trees and spares kept" \
+    $::env(ECO_POWER_SETUP_MARGIN) $kept]
+  close $report
+  set before [eco_worst_hold]
+  lift_cases $::eco_switching_cases func
+  set share_before [eco_slew_share]
+  hold_cases $::eco_switching_cases func
 }
 if { $share_before < $slew_margin } {
   lift_cases $::eco_switching_cases func
