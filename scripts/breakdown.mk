@@ -47,13 +47,14 @@ check-bus-idle-toggles:
 	PYTHON=$(PYTHON) sh tests/bus_idle_toggles/test_bus_idle_toggles.sh
 
 # B0's clock network and register activity over the window, on the sign-off
-# power run's own layout copy, parasitics, activity and macro views
-CLOCK_DIR := $(BUILD)/breakdown/clock
-CLOCK_RUN := build/signoff/win_b0
+# power run's own layout copy, parasitics, activity and macro views; another
+# level's run is read with CLOCK_RUN, CLOCK_DIR and CLOCK_GATES set
+CLOCK_DIR ?= $(BUILD)/breakdown/clock
+CLOCK_RUN ?= build/signoff/win_b0
 CLOCK_LIBS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
 	$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(group)_$(vt)_TT_nldm_*.lib*)))) \
 	$(CLOCK_RUN)/power/macro0.lib $(CLOCK_RUN)/power/macro1.lib
-CLOCK_GATES := 74
+CLOCK_GATES ?= 74
 CLOCK_THREADS ?= 4
 CLOCK_TIMEOUT ?= 1800
 

@@ -12,6 +12,8 @@ BUMP_CONFIG_b0 := signoff/nse_engine_b0.toml
 BUMP_DEF_b0 := $(B0_RESULTS)/6_final.def
 BUMP_CONFIG_g1066 := signoff/nse_engine_1066.toml
 BUMP_DEF_g1066 := $(G1066_RESULTS)/6_final.def
+BUMP_CONFIG_c0 := signoff/nse_engine_c0.toml
+BUMP_DEF_c0 := $(C0_RESULTS)/6_final.def
 
 # each level's feed points at its worst offset of each rail, as judged in
 # record IR drop at the bump offsets. A0 and B0 share A0's grid and file.
