@@ -23,3 +23,11 @@ export ECO_RESIZE_FILE =
 export ECO_SLEW_SWITCHING_PORTS = scan_en
 export ECO_DONT_USE = 1
 endif
+
+# power recovery in the same stage: cells on paths with more than 30 ps of
+# setup slack are sized down, at the same threshold voltage, except the trees
+# of scan_en and the resets and the spare cells (flow/eco_power.tcl)
+ifneq ($(DESIGN_CONFIG),)
+export ECO_RECOVER_POWER = 1
+export ECO_POWER_SETUP_MARGIN = 30
+endif

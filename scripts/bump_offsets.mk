@@ -20,14 +20,16 @@ BUMP_DEF_c0 := $(C0_RESULTS)/6_final.def
 BUMP_FILE_a0 := signoff/nse_engine_bumps.toml
 BUMP_FILE_b0 := signoff/nse_engine_bumps.toml
 BUMP_FILE_g1066 := signoff/nse_engine_1066_bumps.toml
+BUMP_FILE_c0 := signoff/nse_engine_c0_bumps.toml
 BUMP_WORST_a0 := --vdd 46.86,46.817 --vss 44.16,46.817
 BUMP_WORST_b0 := $(BUMP_WORST_a0)
 BUMP_WORST_g1066 := --vdd 48.06,46.817 --vss 0.76,46.817
+BUMP_WORST_c0 := --vdd 46.86,46.817 --vss 44.16,46.817
 
 .PHONY: bump-sources bump-sources-write-% bump-sources-current-%
 
 # the committed feed points, written again from the layouts
-bump-sources: bump-sources-write-a0 bump-sources-write-g1066
+bump-sources: bump-sources-write-a0 bump-sources-write-g1066 bump-sources-write-c0
 
 bump-sources-write-%:
 	@test -s $(BUMP_DEF_$*) || { echo "FAIL bump sources: $(BUMP_DEF_$*) is missing"; exit 1; }
@@ -69,7 +71,7 @@ ir-offsets-%: bump-offsets-%
 		name=$(or $(IR_PREFIX),$*)_$${candidate%%@*}; rest=$${candidate#*@}; vdd=$${rest%@*}; vss=$${rest#*@}; \
 		$(BUMP_OFFSETS) write $(BUMP_DEF_$*) $(BUMP_DIR)/$$name.bumps.toml --vdd $$vdd --vss $$vss \
 			$(addprefix --lef ,$(BUMP_LEFS)); \
-		sed -e 's|"signoff/nse_engine[_0-9]*bumps.toml"|"$(BUMP_DIR)/'$$name'.bumps.toml"|' $(BUMP_CONFIG_$*) > $(BUMP_DIR)/$$name.toml; \
+		sed -e 's|"signoff/nse_engine[_0-9a-z]*bumps.toml"|"$(BUMP_DIR)/'$$name'.bumps.toml"|' $(BUMP_CONFIG_$*) > $(BUMP_DIR)/$$name.toml; \
 		grep -q '$(BUMP_DIR)/'$$name'.bumps.toml' $(BUMP_DIR)/$$name.toml; \
 		( signoff run $(BUMP_DIR)/$$name.toml --only power,ir -j $(IR_JOBS) $(IR_DEFINES) --out build/signoff/ir_$$name \
 			> $(BUMP_DIR)/$$name.log 2>&1; echo "$$?" > $(BUMP_DIR)/$$name.rc ) & pids="$$pids $$!"; \

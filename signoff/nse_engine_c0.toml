@@ -1,4 +1,4 @@
-include = ["signoff/nse_engine_c0.limits.toml", "signoff/nse_engine_bumps.toml", "signoff/nse_engine_common.toml"]
+include = ["signoff/nse_engine_c0.limits.toml", "signoff/nse_engine_c0_bumps.toml", "signoff/nse_engine_common.toml"]
 design = "build/c0/tree/design.json"
 
 # revision C0: B0's function at 900 MHz, synthesized and laid out in full in
