@@ -701,6 +701,138 @@ draft limits were withdrawn and the plan corrected before C0's work starts.
      - Open: it comes with C0, and is to be seen to fail on a planted
        one-cycle enable fault.
 
+Review of revision C0's goal
+============================
+
+One reader, with the requirements, the plan's Revision C0 section and its
+draft goal (the cells' power at most 15.2 mW over the window, 20% below B0's
+18.98 mW, and the macro part at most 81.2 mW), the draft limits and B0's
+breakdown, checked the goal against the measured budgets. The limits were
+corrected before C0's work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W5
+     - The goal asked for 3.78 mW, the centre of the plan's own estimate,
+       which left out the added gates' cost (about 0.2 mW) and rested about
+       1 mW on a leaf clock wire figure (0.35 uW a flop) that B0's breakdown
+       never measured. Counted at the flops' clock pins only, the means save
+       2.9 to 3.5 mW and the goal is missed.
+     - High
+     - Goal at the netted lower sum, 2.99 mW (``power_mw - 80.251`` at most
+       16.9 mW): gates' cost counted, result registers added, leaf wire at
+       half the estimate.
+     - Record Power recovery of C0: each means' expected and measured
+       saving, and the leaf clock wire per flop of C0's layout.
+   * - W6
+     - The macro part may rise by 0.04 mW, but 0.91 mW of it is the switching
+       of the macros' output nets, which moves with placement and buffering
+       (the four banks read at one rate and draw 0.05 to 0.22 mW). A bank
+       placed farther from its loads fails the bound while total power falls.
+     - High
+     - One goal on all that layout and traffic move, ``power_mw - 80.251``,
+       and a floor of 80.25 mW on the macro part, so that the fixed part is
+       kept and the macros' clocks stay ungated.
+     - C0's sign-off goals; the record's macro part per macro against
+       B0's.
+
+Review of revision C0's gating plan
+===================================
+
+One reader who had no part in the gating plan, with the specification, the
+architecture's Revision C0 section and the plan, worked cases through B0's
+RTL against each split enable, each new gate's reset and scan behaviour and
+each enable's setup at SS. No enable was found to miss an event. The plan was
+corrected for every row before the RTL patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The query beat's gate took the port's ``query_valid``, which the
+       workload holds high until each query is taken, so the gate stood open
+       in every cycle of the window and saved nothing.
+     - Medium
+     - Enable ``query_valid & (query_ready | query_ready_seen)`` (the
+       dispatch's ``query_capture``), which covers a beat taken under either
+       acceptance rule.
+     - Lockstep simulation on every run, backpressure and config among them;
+       the gate's open share in C0's record.
+   * - G2
+     - The plan gave no total; the reviewer's estimate of its means came to
+       2.97 mW against the goal's 2.99 mW, with the stack and stream split
+       unestimated and the count group's open share understated.
+     - Medium
+     - A totals table in the plan (3.10 mW with G1 and G3 taken), each means'
+       open share estimated, the added gates counted (193).
+     - Record Power recovery of C0: expected against measured, per means.
+   * - G3
+     - The lanes' summary registers (13 bits each) and the load beat's
+       target and address bits (11) load rarely or take the port's idle data,
+       and were left ungated.
+     - Low
+     - A summary gate per lane (``rst | summary_go | query_done_q``); the
+       load beat group takes all 98 bits.
+     - ``make gate-proof`` (the lane with its summary invariant); lockstep
+       simulation.
+   * - G4
+     - The specification says every gate is enabled in reset; in C0 only the
+       gates of registers with a reset are.
+     - Low
+     - The specification's Revision C0 section states the rule.
+     - Specification, section Revision C0.
+   * - G5
+     - The issue and drop terms that reach the control and stream gates
+       start on the lane's longest paths, which B0 already ended at its one
+       context gate.
+     - Low
+     - The worst clock gating setup of each gate class is listed.
+     - Sign-off timing of C0 at SS (record Power recovery of C0).
+   * - G6
+     - The paths from ``query_valid`` and ``load_valid`` to their gates are
+       outside the specification's port table.
+     - Low
+     - Both paths are named in the specification's Revision C0 section, and
+       the port registers are timed at the gated clock.
+     - Sign-off timing and port checks of C0.
+   * - G7
+     - The lockstep proves only what the testbench reaches; coincidences such
+       as a reset during a radius write are hit by chance.
+     - Medium
+     - Split blocks keep B0's next-state expressions and priority, and a
+       formal check proves C0 against B0 with the gates as load enables.
+     - ``make gate-proof``: eight modules proven by induction with registers
+       matched by name; the radius controller's outputs by 3-induction; the
+       top's beat registers left unproven by name and covered by the lockstep
+       only. ``make gate-proof-fault``: two planted enable faults caught.
+   * - G8
+     - The kit's gate model keeps its state when its enable is X, so an X
+       enable never shows in simulation; ``scan_out`` differs between a
+       stitched netlist and the RTL.
+     - Low
+     - Outputs compared with case equality; ``scan_out`` left out of the
+       netlist comparison.
+     - Lockstep simulation (four-state on the netlist).
+   * - G9
+     - The radius controller's held registers are unobservable by trace, but
+       unchecked.
+     - Low
+     - Its outputs are compared in every write cycle.
+     - ``make gate-proof``: the radius controller's output-level proof.
+
 Results
 =======
 
