@@ -55,6 +55,8 @@ CLOCK_LIBS := $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7
 	$(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(group)_$(vt)_TT_nldm_*.lib*)))) \
 	$(CLOCK_RUN)/power/macro0.lib $(CLOCK_RUN)/power/macro1.lib
 CLOCK_GATES ?= 74
+# levels with several gates in one scope name each gate's group by the gate
+CLOCK_REPORT_ARGS ?=
 CLOCK_THREADS ?= 4
 CLOCK_TIMEOUT ?= 1800
 
@@ -82,7 +84,7 @@ $(CLOCK_DIR)/trace/clock_only_power.tsv: $(CLOCK_DIR)/activity.tsv scripts/clock
 $(CLOCK_DIR)/clock_split.tsv: $(CLOCK_DIR)/trace/clock_only_power.tsv $(CLOCK_RUN)/power/instances.tsv $(CLOCK_RUN)/report.json
 	$(PYTHON) scripts/clock_activity.py report --activity $(CLOCK_DIR)/activity.tsv --trace $(CLOCK_DIR)/trace \
 	  --instances $(CLOCK_RUN)/power/instances.tsv --report $(CLOCK_RUN)/report.json --out $(CLOCK_DIR) \
-	  --gates $(CLOCK_GATES) > $(CLOCK_DIR)/summary.txt || { cat $(CLOCK_DIR)/summary.txt; exit 1; }
+	  --gates $(CLOCK_GATES) $(CLOCK_REPORT_ARGS) > $(CLOCK_DIR)/summary.txt || { cat $(CLOCK_DIR)/summary.txt; exit 1; }
 	cat $(CLOCK_DIR)/summary.txt
 
 # the scripts on a hand-made trace, and on bad inputs that must fail

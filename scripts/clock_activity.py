@@ -229,7 +229,9 @@ def report_command(arguments):
         enable = toggle(f"{name}.ENA")[1]
         gated_flops = [member for member in behind[name] if member["role"] == "flop"]
         scope = INDEXED_SCOPE.match(name)
-        if scope:
+        if arguments.group_by_gate:
+            group = re.sub(r"\.u_cell$", "", name)
+        elif scope:
             group = scope.group(1)
         else:
             group = ",".join(sorted({register_group(member["instance"]) for member in gated_flops})) or name
@@ -323,6 +325,8 @@ def main():
     for option in ("--activity", "--trace", "--instances", "--report", "--out"):
         step.add_argument(option, required=True)
     step.add_argument("--gates", type=int, required=True, help="clock gates the trace must hold")
+    step.add_argument("--group-by-gate", action="store_true",
+                        help="name each gate's group by the gate, for units with several gates a scope")
     arguments = parser.parse_args()
     try:
         if arguments.command == "activity":

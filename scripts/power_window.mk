@@ -41,8 +41,8 @@ C0_BREAKDOWN_DIR ?= build/breakdown/c0
 
 power-breakdown-c0:
 	$(MAKE) --no-print-directory power-breakdown-b0 BREAKDOWN_DIR=$(C0_BREAKDOWN_DIR) BREAKDOWN_RUN=$(C0_POWER_RUN) \
-		BREAKDOWN_NETLIST=$(C0_RESULTS)/6_final.v BREAKDOWN_LIMITS=signoff/nse_engine_c0.limits.toml \
-		CLOCK_DIR=$(C0_BREAKDOWN_DIR)/clock CLOCK_RUN=$(C0_POWER_RUN) CLOCK_GATES=267
+		BREAKDOWN_NETLIST=$(C0_POWER_RUN)/layout/final.v BREAKDOWN_LIMITS=signoff/nse_engine_c0.limits.toml \
+		CLOCK_DIR=$(C0_BREAKDOWN_DIR)/clock CLOCK_RUN=$(C0_POWER_RUN) CLOCK_GATES=267 CLOCK_REPORT_ARGS=--group-by-gate
 
 # self-test of the grouping on a small made-up design
 check-power-breakdown:
