@@ -1,0 +1,14 @@
+# the lockstep simulation (scripts/lockstep.mk) in poppy, four states: command
+# templates for the lockstep runner, in which {run} and {seed} are replaced
+
+LOCKSTEP_SIM4_THREADS ?= 2
+
+# $(call lockstep_sim4_command,FILE_LIST,WORK_DIR): the RTL of both revisions
+lockstep_sim4_command = poppy sim -f $(1) -I$(C0_TREE)/tb --top nse_engine_tb --seed {seed} \
+	--threads $(LOCKSTEP_SIM4_THREADS) --timescale 1ns/1ps +test={run} +seed={seed} +period_ns=$(LOCKSTEP_PERIOD_NS)
+
+# $(call lockstep_netlist_command,FILE_LIST,WORK_DIR): B0's RTL and C0's netlist, no cell timing,
+# as the project's gate-level checks run (tools/checks.mk)
+lockstep_netlist_command = poppy sim -f $(1) -I$(C0_TREE)/tb --top nse_engine_tb --seed {seed} \
+	--threads $(LOCKSTEP_SIM4_THREADS) --timescale 1ns/1ps -nospecify +test={run} +seed={seed} \
+	+period_ns=$(LOCKSTEP_PERIOD_NS)
