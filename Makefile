@@ -19,7 +19,9 @@ help:
 	@echo "make g1066-gds  speed grade 1066: B0's function at 0.9375 ns, synthesized and laid out in A0's tile"
 	@echo "make check-g1066  the own checks on the grade's routed results"
 	@echo "make handoff    the hand-off views of both revisions and of the grade"
-	@echo "make signoff    both revisions and the grade to GDS, their sign-off runs, the own checks and the XOR"
+	@echo "make signoff    A0, B0, C0 and the grade to GDS, their sign-off runs, the own checks and the XOR"
+	@echo "make c0-gds    revision C0: B0's function with its standard cells' power recovered, laid out in A0's tile"
+	@echo "make check-c0  the own checks on C0's routed results; make lockstep-sim4 and make gate-proof hold C0 to B0"
 
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
@@ -39,7 +41,7 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# continuous integration: function checks and the survivor proofs, beside synthesis through global
+# continuous integration, in three lanes: function checks and the survivor proofs, beside synthesis through global
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets, the B0 patches applied to a copy, the speed
 # grade 1066 synthesized and placed with its constraints on the placed layout,
@@ -47,24 +49,29 @@ signoff-early: place
 # GDS date zeroing
 CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
 CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets \
-	check-gds-stamps check-power-breakdown check-clock-activity check-bus-idle-toggles
+	check-gds-stamps check-power-breakdown check-clock-activity check-bus-idle-toggles check-lib-ports
+# revision C0: its gates proven against B0, the lockstep simulation of both
+# RTLs on every run and seed with its self-test, and C0 synthesized and placed
+# with its constraints on the placed layout
+CI_C0_STEPS ?= c0-tree gate-proof gate-proof-fault lockstep-sim4 lockstep-self-test c0-synth c0-place c0-signoff-early
 
 ci:
-	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)"
+	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_C0_STEPS)"
 
 .PHONY: signoff
 
-# both revisions and the speed grade 1066 from the checkout to GDS, the
-# sign-off command on each, the own checks, the XOR of A0's and B0's GDS and
-# the hand-off views. The layouts are built one after another (minutes); then
-# the levels' sign-off runs and own checks go side by side, one chain a level,
-# each sign-off run on SIGNOFF_LEVEL_JOBS threads (three chains of 5 fit the
-# machine's 15 cores), each chain's output in a log of its own that is shown
-# in full, level by level, once all have ended; the hand-off views come last.
+# revisions A0, B0 and C0 and the speed grade 1066 from the checkout to GDS,
+# the sign-off command on each, the own checks, the XOR of A0's and B0's GDS
+# and the hand-off views. The layouts are built one after another (minutes);
+# then the levels' sign-off runs and own checks go side by side, one chain a
+# level, each sign-off run on SIGNOFF_LEVEL_JOBS threads (four chains of 4 on
+# the machine's 15 cores), each chain's output in a log of its own that is
+# shown in full, level by level, once all have ended; the hand-off views come
+# last.
 SIGNOFF_B0_CONFIG := signoff/nse_engine_b0.toml
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVEL_JOBS ?= 5
-SIGNOFF_CHAINS := a0 b0 g1066
+SIGNOFF_LEVEL_JOBS ?= 4
+SIGNOFF_CHAINS := a0 b0 g1066 c0
 SIGNOFF_CHAIN_DIR := build/signoff/chains
 signoff_chain_a0 = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
 	$(MAKE) --no-print-directory check || status=1
@@ -72,9 +79,11 @@ signoff_chain_b0 = signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(S
 	$(MAKE) --no-print-directory check-b0 check-xor || status=1
 signoff_chain_g1066 = signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_1066 || status=1; \
 	$(MAKE) --no-print-directory check-g1066 || status=1
+signoff_chain_c0 = signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_c0 || status=1; \
+	$(MAKE) --no-print-directory check-c0 || status=1
 
 signoff: gds bump-sources-current-a0 b0-gds b0-synth bump-sources-current-b0 g1066-gds bump-sources-current-g1066 \
-		$(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json
+		c0-gds bump-sources-current-c0 $(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json $(C0_TREE)/design.json
 	@rm -rf $(SIGNOFF_CHAIN_DIR) && mkdir -p $(SIGNOFF_CHAIN_DIR)
 	@$(foreach chain,$(SIGNOFF_CHAINS), \
 	( status=0; echo "chain $(chain) started $$(date -u +%H:%M:%S)"; $(signoff_chain_$(chain)); \

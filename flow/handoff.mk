@@ -11,11 +11,11 @@ HANDOFF_SDC_BASE ?= nse_engine
 # the flow settings that the sessions read
 HANDOFF_CONFIG ?= flow/config.mk
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 check-xor
+.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 handoff-c0 check-xor
 
 # the revisions one after the other, to keep to the threads given
 .NOTPARALLEL: handoff
-handoff: handoff-a0 handoff-b0 handoff-g1066
+handoff: handoff-a0 handoff-b0 handoff-g1066 handoff-c0
 
 # sessions
 # the stock flow's run target gives each session the platform's file lists.
@@ -59,6 +59,13 @@ handoff-b0:
 handoff-g1066:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=g1066 HANDOFF_RESULTS=$(G1066_RESULTS) \
 	  HANDOFF_SDC_BASE=nse_engine_1066 HANDOFF_CONFIG=$(G1066_CONFIG)
+
+# revision C0 is laid out anew with A0's constraints and its own addition;
+# its timing models are compared port by port with A0's
+handoff-c0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=c0 HANDOFF_RESULTS=$(C0_RESULTS) \
+	  HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_c0_func.sdc HANDOFF_CONFIG=$(C0_CONFIG) \
+	  HANDOFF_EXTRA=$(HANDOFF_DIR)/c0/ports_against_a0.txt
 
 ifdef HANDOFF_REVISION
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
@@ -165,6 +172,14 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 $(HANDOFF_DIR)/b0/gds_xor.txt: $(A0_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.gds scripts/gds_xor.py
 	mkdir -p $(@D)
 	$(call gds_xor,$(A0_RESULTS)/6_final.gds,$(HANDOFF_RESULTS)/6_final.gds,$@.tmp)
+	mv $@.tmp $@
+# each port's timing arcs in C0's models against A0's, at both corners
+$(HANDOFF_DIR)/c0/ports_against_a0.txt: $(HANDOFF_DIR)/a0/nse_engine_slow.lib $(HANDOFF_DIR)/a0/nse_engine_fast.lib \
+		$(HANDOFF_OUT)/nse_engine_slow.lib $(HANDOFF_OUT)/nse_engine_fast.lib scripts/lib_ports.py
+	mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/lib_ports.py $(HANDOFF_DIR)/a0/nse_engine_slow.lib $(HANDOFF_DIR)/a0/nse_engine_fast.lib \
+	  $(HANDOFF_OUT)/nse_engine_slow.lib $(HANDOFF_OUT)/nse_engine_fast.lib > $@.tmp
+	tail -n 4 $@.tmp
 	mv $@.tmp $@
 endif
 

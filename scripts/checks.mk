@@ -178,3 +178,7 @@ check-gds-stamps:
 .PHONY: check-bump-offsets
 check-bump-offsets:
 	sh tests/bump_offsets/test_bump_offsets.sh
+
+# the port-by-port comparison of two levels' timing models, on small models
+check-lib-ports:
+	PYTHON=$(PYTHON) sh tests/lib_ports/test_lib_ports.sh
