@@ -86,18 +86,22 @@ SLEW_SWITCHING_PORTS ?= scan_en
 SCAN_ENABLE_SLEW_REFERENCE ?= flow/scan_enable_slew_1066.txt
 SCAN_ENABLE_SLEW_TOLERANCE := 5
 SCAN_ENABLE_SLEW_REPORT ?= $(G1066_REPORTS)/scan_enable_slew.txt
+# the level whose routed results are read (C0 sets these to its own)
+SLEW_LEVEL_RESULTS ?= $(G1066_RESULTS)
+SLEW_LEVEL_LOGS ?= $(G1066_LOGS)
+SLEW_LEVEL_FLOW ?= $(G1066_FLOW)
 
 .PHONY: check-g1066-scan-enable-slew check-g1066-scan-enable-slew-faults g1066-scan-enable-slew-reference
 
 check-g1066-scan-enable-slew:
 	@rm -f $(SCAN_ENABLE_SLEW_REPORT)
-	@test -s $(G1066_RESULTS)/6_final.odb -a -s $(G1066_RESULTS)/6_final.spef \
-		|| { echo "FAIL scan enable slew: the grade's final database or its extraction is missing"; exit 1; }
-	@$(G1066_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/scan_enable_slew.tcl RUN_LOG_NAME_STEM=scan_enable_slew \
+	@test -s $(SLEW_LEVEL_RESULTS)/6_final.odb -a -s $(SLEW_LEVEL_RESULTS)/6_final.spef \
+		|| { echo "FAIL scan enable slew: the level's final database or its extraction is missing"; exit 1; }
+	@$(SLEW_LEVEL_FLOW) flow-step-run RUN_SCRIPT=$(CURDIR)/flow/scan_enable_slew.tcl RUN_LOG_NAME_STEM=scan_enable_slew \
 		ECO_SLEW_SWITCHING_PORTS='$(SLEW_SWITCHING_PORTS)' SCAN_ENABLE_SLEW_REFERENCE=$(abspath $(SCAN_ENABLE_SLEW_REFERENCE)) \
 		SCAN_ENABLE_SLEW_TOLERANCE=$(SCAN_ENABLE_SLEW_TOLERANCE) SCAN_ENABLE_SLEW_REPORT=$(abspath $(SCAN_ENABLE_SLEW_REPORT)) > /dev/null 2>&1 \
-		|| echo "scan enable slew: the timer stopped, see $(G1066_LOGS)/scan_enable_slew.log"
-	@test -s $(SCAN_ENABLE_SLEW_REPORT) || { echo "FAIL scan enable slew: no report, see $(G1066_LOGS)/scan_enable_slew.log"; exit 1; }
+		|| echo "scan enable slew: the timer stopped, see $(SLEW_LEVEL_LOGS)/scan_enable_slew.log"
+	@test -s $(SCAN_ENABLE_SLEW_REPORT) || { echo "FAIL scan enable slew: no report, see $(SLEW_LEVEL_LOGS)/scan_enable_slew.log"; exit 1; }
 	@cat $(SCAN_ENABLE_SLEW_REPORT)
 	@tail -n 1 $(SCAN_ENABLE_SLEW_REPORT) | grep -q '^PASS scan enable slew'
 
@@ -133,13 +137,15 @@ check-g1066-scan-enable-slew-faults:
 # its report gives it
 G1066_SLEW_RUN ?= build/signoff/nse_engine_1066
 G1066_SLEW_RUN_NAME ?= in build/signoff/nse_engine_1066
-G1066_SLEW_DRIVERS := rebuffer16259 rebuffer15829
+G1066_SLEW_DRIVERS ?= rebuffer16259 rebuffer15829
+G1066_SLEW_SDC ?= $(G1066_FUNC_SDC)
+G1066_SLEW_TARGET ?= g1066-scan-enable-slew-reference
 G1066_SLEW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 g1066-scan-enable-slew-reference:
 	@mkdir -p $(G1066)
-	@SLEW_SIGNOFF_RUN=$(G1066_SLEW_RUN) SLEW_RUN_NAME='$(G1066_SLEW_RUN_NAME)' SLEW_SDC=$(G1066_FUNC_SDC) \
+	@SLEW_SIGNOFF_RUN=$(G1066_SLEW_RUN) SLEW_RUN_NAME='$(G1066_SLEW_RUN_NAME)' SLEW_SDC=$(G1066_SLEW_SDC) SLEW_TARGET=$(G1066_SLEW_TARGET) \
 		SLEW_DRIVERS='$(G1066_SLEW_DRIVERS)' SLEW_LIBS='$(G1066_SLEW_LIBS)' SLEW_REFERENCE=$(SCAN_ENABLE_SLEW_REFERENCE) \
 		openroad -no_splash -no_init -threads 4 -exit scripts/scan_enable_slew_reference.tcl > $(G1066)/scan_enable_slew_reference.log 2>&1 \
 		|| { echo "FAIL scan enable slew reference: see $(G1066)/scan_enable_slew_reference.log"; exit 1; }

@@ -67,7 +67,7 @@ C0_CHECK = $(CHECK_MAKE) CHECK_RESULTS=$(C0_RESULTS) CHECK_SYNTH_NETLIST=$(C0_NE
 
 .PHONY: check-c0 check-c0-pins check-c0-scan check-c0-xprop check-c0-layout c0-equiv
 
-check-c0: check-c0-pins check-c0-scan check-c0-xprop check-c0-layout c0-equiv
+check-c0: check-c0-pins check-c0-scan check-c0-xprop check-c0-layout c0-equiv check-c0-scan-enable-slew
 
 check-c0-scan check-c0-xprop check-c0-layout: check-c0-%:
 	$(C0_CHECK) check-$*
@@ -92,3 +92,25 @@ C0_SIGNOFF_CONFIG := signoff/nse_engine_c0.toml
 .PHONY: c0-signoff-early
 c0-signoff-early: c0-place
 	signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(C0_RESULTS)/3_place.odb.def --out build/signoff/c0_early
+
+# C0's scan enable tree: the routed ECO stage lifts the case analysis of
+# scan_en while it counts and mends slew, and this check holds the flow's
+# reading of the tree's slowest pins to the sign-off timer's on C0's own
+# reference (the grade's check, with C0's results and reference)
+C0_SLEW_REFERENCE := flow/scan_enable_slew_c0.txt
+C0_SLEW_VARIABLES = SLEW_LEVEL_RESULTS=$(C0_RESULTS) SLEW_LEVEL_LOGS=$(C0_LOGS) 'SLEW_LEVEL_FLOW=$(C0_FLOW)' \
+	SCAN_ENABLE_SLEW_REFERENCE=$(C0_SLEW_REFERENCE) SCAN_ENABLE_SLEW_REPORT=$(C0_REPORTS)/scan_enable_slew.txt
+# the reference: release's C0 sign-off run, drivers of the tree's slowest nets
+C0_SLEW_RUN ?= build/signoff/nse_engine_c0
+C0_SLEW_RUN_NAME ?= in build/signoff/nse_engine_c0
+C0_SLEW_DRIVERS ?=
+
+.PHONY: check-c0-scan-enable-slew c0-scan-enable-slew-reference
+
+check-c0-scan-enable-slew:
+	@$(MAKE) --no-print-directory check-g1066-scan-enable-slew $(C0_SLEW_VARIABLES)
+
+c0-scan-enable-slew-reference: $(C0_FUNC_SDC)
+	@$(MAKE) --no-print-directory g1066-scan-enable-slew-reference SCAN_ENABLE_SLEW_REFERENCE=$(C0_SLEW_REFERENCE) \
+		G1066_SLEW_RUN=$(C0_SLEW_RUN) 'G1066_SLEW_RUN_NAME=$(C0_SLEW_RUN_NAME)' 'G1066_SLEW_DRIVERS=$(C0_SLEW_DRIVERS)' \
+		G1066_SLEW_SDC=$(C0_FUNC_SDC) G1066_SLEW_TARGET=c0-scan-enable-slew-reference

@@ -57,7 +57,7 @@ if { abs($reading - 1000.0 * $figure) > 0.5 } {
 lappend rows [list $worst $reading "worst pin of sign-off's slew item"]
 
 set handle [open $::env(SLEW_REFERENCE) w]
-puts $handle "# written by make g1066-scan-enable-slew-reference from the sign-off run"
+puts $handle "# written by make $::env(SLEW_TARGET) from the sign-off run"
 puts $handle "# $::env(SLEW_RUN_NAME): its layout and SS extraction under the functional"
 puts $handle "# constraints, timed as sign-off times them. Slowest of rise and fall, in ps."
 foreach row $rows {
