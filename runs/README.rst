@@ -236,6 +236,42 @@ estimates.
      - 11,684
      - 210 (from the netlist)
      - IR drop at the bump offsets
+   * - C0-0
+     - final
+     - +29.4
+     - 0
+     - +10.3
+     - 68 over derated
+     - 0
+     - 11,598
+     - 124 (from the netlist)
+     - Power recovery of C0
+   * - C0-1
+     - final
+     - +29.1
+     - 0
+     - +10.1
+     - not kept
+     - 0
+     - not kept
+     - about 180 (from the netlist)
+     - Power recovery of C0
+   * - C0-2
+     - final
+     - +31.4
+     - 0
+     - +10.1
+     - 94 over derated
+     - 0
+     - 11,691
+     - 180 (from the netlist)
+     - Power recovery of C0
+
+Runs C0-0 to C0-2 are revision C0 (``make c0-gds``, variant c0): C0-0 is B0's
+RTL laid out with C0's flow as a control, C0-1 carries C0's clock gates and
+C0-2 adds the power recovery of the routed ECO stage; C0-2 is the layout that
+``make c0-gds`` builds. C0-1's reports were overwritten by C0-2's in the same
+folder; its figures are from its final report, read before that.
 
 Runs G-1 to G-3 are the speed grade 1066 (``make g1066-gds``, variant
 g1066), all from one netlist synthesized at 0.9375 ns: G-1 with A0's pin
