@@ -698,8 +698,12 @@ draft limits were withdrawn and the plan corrected before C0's work starts.
      - A lockstep simulation of B0's and C0's RTL comparing every output in
        every cycle on every run and seed, resets included, repeated on C0's
        final netlist.
-     - Open: it comes with C0, and is to be seen to fail on a planted
-       one-cycle enable fault.
+     - ``make lockstep-sim4``: 33 of 33 runs (eleven runs, seeds 1 to 3)
+       on C0's RTL; ``make lockstep-netlist``: 4 of 4 (workload and the three
+       reset runs) on C0-2's routed netlist; ``make lockstep-self-test``: a
+       context gate's enable delayed by a cycle fails it. ``make
+       gate-proof`` proves the gates against B0 by induction (record Power
+       recovery of C0).
 
 Review of revision C0's goal
 ============================

@@ -116,3 +116,19 @@ c0-scan-enable-slew-reference: $(C0_FUNC_SDC)
 	@$(MAKE) --no-print-directory g1066-scan-enable-slew-reference SCAN_ENABLE_SLEW_REFERENCE=$(C0_SLEW_REFERENCE) \
 		G1066_SLEW_RUN=$(C0_SLEW_RUN) 'G1066_SLEW_RUN_NAME=$(C0_SLEW_RUN_NAME)' 'G1066_SLEW_DRIVERS=$(C0_SLEW_DRIVERS)' \
 		G1066_SLEW_SDC=$(C0_FUNC_SDC) G1066_SLEW_TARGET=c0-scan-enable-slew-reference
+
+# worst setup and hold slack at each class of clock gate's enable, on a
+# sign-off run of C0 at one corner (SS or FF), written to the run's folder
+C0_GATE_RUN ?= build/signoff/nse_engine_c0
+C0_GATE_CORNER ?= SS
+C0_GATE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_$(C0_GATE_CORNER)_nldm_2[12]*.lib*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: c0-gate-enable-slack
+c0-gate-enable-slack: $(C0_FUNC_SDC)
+	@test $(words $(C0_GATE_LIBS)) -eq 17 || { echo "FAIL gate enable slack: $(words $(C0_GATE_LIBS)) libraries for $(C0_GATE_CORNER)"; exit 1; }
+	@GATE_RUN=$(C0_GATE_RUN) GATE_CORNER=$(C0_GATE_CORNER) GATE_LIBS='$(C0_GATE_LIBS)' GATE_SDC=$(C0_FUNC_SDC) \
+		openroad -no_splash -no_init -threads 2 -exit scripts/gate_enable_slack.tcl > $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log 2>&1; \
+	status=$$?; grep -v '^\[' $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log; \
+	test $$status -eq 0 && grep -q '^GATE ENABLE SLACK DONE' $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log \
+		|| { echo "FAIL gate enable slack: see $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log"; exit 1; }

@@ -346,6 +346,56 @@ The worst of each rail is rank 1, the committed feed points
 (``signoff/nse_engine_c0_bumps.toml``), and the worst place is lane 0's stack
 macro, as in B0. No strap was added.
 
+Timing of C0-2
+==============
+
+Run T-C0-2: ``signoff run signoff/nse_engine_c0.toml --only
+slack,electrical,clocks -j 4`` on layout C0-2 passed all three checks:
+setup +36.9 ps at SS (a distance unit's square sum), hold +9.7 ps at FF (a
+scan link between two lanes' distance units) and +23.0 ps at SS, outputs
++143.2 ps at SS; clock slew at most 30.8 ps, and port skew at most 5.5 ps
+(``clk_core``), the gated port registers included. The scan enable tree's
+slowest net reads 283.5 ps against the 320 ps limit.
+
+The enables of the clock gates, by class, from ``make c0-gate-enable-slack``
+(``scripts/gate_enable_slack.tcl``) on run T-C0-2's layout and extraction with
+C0's functional constraints, in ps (review finding G5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12
+
+   * - Gates
+     - Setup, SS
+     - Hold, FF
+   * - Context control (32)
+     - +123.8
+     - +101.3
+   * - Merged result (``result_ready`` through the pop logic)
+     - +153.7
+     - +130.9
+   * - Lane summary (4)
+     - +186.5
+     - +96.6
+   * - Context radius, stream, stack (32 each)
+     - +221.3
+     - +98.3
+   * - Lane result (4)
+     - +269.8
+     - +112.3
+   * - Query beat (``query_valid`` and the ready registers)
+     - +276.2
+     - +92.2
+   * - Context query and count, radius controller, masks, dispatch
+     - +322.3
+     - +88.3
+   * - Load beat (``load_valid``)
+     - +379.1
+     - +49.0
+   * - Register port, loader, counters, result FIFO entries, crossings
+     - +453.3
+     - +58.8
+
 Function
 ========
 
