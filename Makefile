@@ -64,14 +64,17 @@ ci:
 # the sign-off command on each, the own checks, the XOR of A0's and B0's GDS
 # and the hand-off views. The layouts are built one after another (minutes);
 # then the levels' sign-off runs and own checks go side by side, one chain a
-# level, each sign-off run on SIGNOFF_LEVEL_JOBS threads (four chains of 4 on
-# the machine's 15 cores), each chain's output in a log of its own that is
-# shown in full, level by level, once all have ended; the hand-off views come
-# last.
+# level and SIGNOFF_PARALLEL chains at a time, each sign-off run on
+# SIGNOFF_LEVEL_JOBS threads (three chains of 5 on the machine's 15 cores),
+# each chain's output in a log of its own that is shown in full, level by
+# level, once all have ended; the hand-off views come last.
 SIGNOFF_B0_CONFIG := signoff/nse_engine_b0.toml
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVEL_JOBS ?= 4
-SIGNOFF_CHAINS := a0 b0 g1066 c0
+SIGNOFF_LEVEL_JOBS ?= 5
+# each sign-off run holds about 8 GB itself: four at once ran out of the
+# machine's 48 GB, so three chains run at a time, C0's first
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CHAINS := c0 a0 g1066 b0
 SIGNOFF_CHAIN_DIR := build/signoff/chains
 signoff_chain_a0 = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
 	$(MAKE) --no-print-directory check || status=1
@@ -82,13 +85,16 @@ signoff_chain_g1066 = signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOB
 signoff_chain_c0 = signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_c0 || status=1; \
 	$(MAKE) --no-print-directory check-c0 || status=1
 
+# one level's chain, its output and status in files of its own
+signoff-chain-%:
+	@( status=0; echo "chain $* started $$(date -u +%H:%M:%S)"; $(signoff_chain_$*); \
+	  echo "chain $* ended $$(date -u +%H:%M:%S), status $$status"; echo $$status > $(SIGNOFF_CHAIN_DIR)/$*.rc ) \
+	  > $(SIGNOFF_CHAIN_DIR)/$*.log 2>&1
+
 signoff: gds bump-sources-current-a0 b0-gds b0-synth bump-sources-current-b0 g1066-gds bump-sources-current-g1066 \
 		c0-gds bump-sources-current-c0 $(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json $(C0_TREE)/design.json
 	@rm -rf $(SIGNOFF_CHAIN_DIR) && mkdir -p $(SIGNOFF_CHAIN_DIR)
-	@$(foreach chain,$(SIGNOFF_CHAINS), \
-	( status=0; echo "chain $(chain) started $$(date -u +%H:%M:%S)"; $(signoff_chain_$(chain)); \
-	  echo "chain $(chain) ended $$(date -u +%H:%M:%S), status $$status"; echo $$status > $(SIGNOFF_CHAIN_DIR)/$(chain).rc ) \
-	  > $(SIGNOFF_CHAIN_DIR)/$(chain).log 2>&1 & ) wait
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 	@status=0; \
 	for chain in $(SIGNOFF_CHAINS); do \
 		cat $(SIGNOFF_CHAIN_DIR)/$$chain.log; \
