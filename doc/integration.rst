@@ -373,3 +373,30 @@ models: the port budgets are the same as A0's, but the block's internal
 delays behind the ports are its own. Since the pins, outline, grid and
 supply pins are A0's, the grade's abstract equals A0's byte for byte
 (compared on the views of release 1.2's run), and drops into A0's place.
+
+Revision C0
+===========
+
+Revision C0 (``nse_engine_c0``) carries B0's function, cycle for cycle at
+every port, at B0's clocks, and drops into A0's place: the same die (244.80 x
+183.60 um), the same 433 signal pins on the same layers, places and sizes
+(``make check-c0-pins`` compares the routed DEFs), the same 12 SRAM macros at
+the same places and orientations, A0's power grid with its M7 reservation, and
+the same supply pins and bump grid. It is synthesized and laid out anew, so it
+has no XOR against A0. The host sees B0's register map and handshakes,
+including ``CONFIG`` bit 22 and ``STATUS`` bit 2.
+
+What changes for the array is its power. Over the workload's saturated window
+C0 draws 96.36 mW at the typical corner against B0's 100.14 mW (run P-C0-2,
+record Power recovery of C0): the standard cells take 15.16 mW against 18.98,
+and the SRAM macros 81.20 mW, whose fixed part (80.25 mW) is unchanged. The
+static IR drop at C0's worst bump offsets is 2.22% (VDD) and 1.97% (VSS), an
+estimate, within the block's share of 2.5%, with the bumps on the block's own
+straps as for A0.
+
+C0's timing models are its own: its internal delays behind the ports differ
+from A0's, while the port budgets are the same. ``make handoff-c0`` writes
+its views into ``build/handoff/c0`` under A0's names, with its functional
+constraints (A0's and ``nse_engine_c0_func.sdc``, which names the dispatch's
+copy of configuration bit 22), and compares each port's timing arcs with A0's
+models (``ports_against_a0.txt``).
