@@ -432,3 +432,47 @@ origin at which no feed point lies on a strap, a rank that does not exist).
 The static IR drop itself is the sign-off command's; the candidates that
 it judged and each level's worst offsets are in record IR drop at the bump
 offsets.
+
+Revision C0
+===========
+
+C0's testbench is B0's, unchanged: make applies the patches of ``eco/`` and
+then C0's RTL patches of ``c0/`` to a copy of the tree (``make c0-tree``), and
+C0 has no testbench patch, so the sign-off command runs B0's locked testbench
+on C0's RTL (bench, coverage, mutants) and on its routed netlist (gatesim),
+and the workload must give B0's cycle counts.
+
+The testbench matches result beats by tag and reports cycles as window
+averages, so a gate enable that misses a rare case could move a beat by a
+cycle and still pass (design review, row W4). Three checks hold C0 to B0:
+
+- Lockstep simulation (``make lockstep-sim4``, in CI). A wrapper takes the
+  engine's place under the locked testbench, holds B0's RTL and C0's RTL
+  (each copy's modules renamed by ``scripts/lockstep_rename.py``), drives both
+  with the same inputs and the testbench from C0, and compares every output
+  port just before each rising edge of either clock, in four states. Every
+  run of the testbench runs for seeds 1 to 3; the resets alone, in mid-traffic
+  and together are among them (core_reset, fabric_reset, both_resets). ``make
+  lockstep`` runs the same in Verilator. ``make lockstep-netlist`` puts C0's
+  routed netlist in place of its RTL for the workload and the three reset
+  runs, with ``scan_out`` left out. ``make lockstep-self-test`` shows a
+  wrapper with two equal copies pass and a copy of C0 whose count gate takes
+  its enable a cycle late fail, with the port and cycle of the first
+  difference.
+- Formal proof of the gates (``make gate-proof``, in CI).
+  ``scripts/gate_enables.py`` rewrites every clock gate of B0 and C0 as a load
+  enable of its registers (``scan_en`` low), and Yosys proves each module of
+  C0 equal to B0's by induction with the registers matched by name. The
+  dispatch and the lane need one invariant each, proven on its own after a
+  reset. The radius controller's registers that C0 holds while B0 reloads
+  them, and the top's beat registers, are left unproven by name; the radius
+  controller's outputs are proven by 3-induction on a miter of the two.
+  ``make gate-proof-fault`` shows a term taken out of a context gate's enable
+  (the count's ``particle_inside``, the control's reset) caught.
+- The sign-off command's equivalence holds C0's netlist against C0's RTL, and
+  ``make check-c0`` runs the project's checks on C0's routed results as on the
+  grade's, with C0's own reference for the scan enable slew.
+
+The scripts the checks rest on have their own tests: the lockstep's renamer,
+wrapper generator and verdicts (``make lockstep-script-tests``), and the
+rewrite of the gates, which refuses a gated clock that it cannot rewrite.
