@@ -35,7 +35,7 @@ nse_engine,exceptions,20
 nse_engine,hold_slack_ns,0.009542
 nse_engine,max_delays_ns,1.1111
 nse_engine,period_ns,1.1111
-nse_engine,power_mw,97.9558
+nse_engine,power_mw,100.153
 nse_engine,setup_slack_ns,0.058776
 nse_engine,synth_cells,66697
 nse_engine,timed_endpoints,62772
