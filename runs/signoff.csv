@@ -76,7 +76,7 @@ nse_engine_1066,exceptions,16
 nse_engine_1066,hold_slack_ns,0.009869
 nse_engine_1066,max_delays_ns,0.9375
 nse_engine_1066,period_ns,0.9375
-nse_engine_1066,power_mw,115.755
+nse_engine_1066,power_mw,118.16
 nse_engine_1066,setup_slack_ns,0.025047
 nse_engine_1066,synth_cells,66324
 nse_engine_1066,timed_endpoints,62790
