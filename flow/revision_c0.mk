@@ -132,3 +132,12 @@ c0-gate-enable-slack: $(C0_FUNC_SDC)
 	status=$$?; grep -v '^\[' $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log; \
 	test $$status -eq 0 && grep -q '^GATE ENABLE SLACK DONE' $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log \
 		|| { echo "FAIL gate enable slack: see $(C0_GATE_RUN)/gate_enable_slack_$(C0_GATE_CORNER).log"; exit 1; }
+
+# C0's routed layout picture for the documents
+.PHONY: c0-route-image
+c0-route-image:
+	mkdir -p doc/images
+	FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(C0_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed_c0_full.png \
+		IMAGE_LAYERS='M2 M3 M4 M5 M6 M7' QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	klayout -b -rd source=$(FLOW_WORK)/routed_c0_full.png -rd target=doc/images/routed_c0.png -rd width=640 \
+		-rd 'comment=Routed layout of nse_engine revision C0, made by make c0-route-image from the final DEF' -r flow/image_scale.py

@@ -8,6 +8,13 @@ record gives each layout's power over the workload's saturated window, its
 breakdown, each means' expected and measured saving and the layout's timing
 and IR drop, against B0's run W-B0 (record Power breakdown of B0).
 
+.. image:: ../doc/images/routed_c0.png
+   :width: 480
+   :alt: routed layout of revision C0, layout C0-2
+
+C0-2's routed layout (``make c0-route-image``): A0's macro places and pins,
+with the logic between the banks.
+
 Runs
 ====
 
