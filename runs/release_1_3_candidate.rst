@@ -57,13 +57,20 @@ Check lines of each level are in ``runs/excerpts/release_1_3_candidate.txt``.
        the second run.
    * - Grade 1066
      - Every check passed but record (``power_mw`` only, 118.16 against
-       the record's 115.755); lock not applicable. Chain from 19:19:30; its
-       sign-off run ended at about 22:00, and its own checks (``make
-       check-g1066``) were still running when this record was written.
+       the record's 115.755); lock not applicable. Its own checks did not
+       run: at 21:36 the command that stopped B0's second run matched the
+       candidate run's own ``make signoff`` shell too, which ended it
+       (``Terminated``) with the grade's sign-off run still going, so the
+       grade's run finished alone and ``make check-g1066`` and the hand-off
+       views (``make handoff``) were never started.
    * - C0
-     - Run started again at 19:32:15. By 22:05 it had passed placement,
-       size, structure, grid, design, LVS, crossings, equiv, macros, bench,
-       electrical, parasitics, slack, corners, power, IR, exceptions,
-       constrained, clocks, SDC, RTL, coverage, routing and gatesim; DRC,
-       mutants, goals, faults and record had not ended. Its record check
-       has no row to compare with.
+     - Run started again at 19:32:15: SIGNOFF FAIL on record alone, which
+       has no C0 row yet (28 passed; lock, frozen, antenna, rebuilt and
+       levels not applicable). Among its figures: ``power_mw`` 96.361,
+       goal figure 16.11 (at most 16.9), ``macro_power_mw`` 81.198 (at least
+       80.25), setup +36.9 ps, hold +9.7 ps, IR drop 2.224%, 205.75 cycles
+       per 800 tests (B0's), mutants 96.7% of 30 and 100% of 20 in control,
+       coverage 99.3% of lines and 95.5% of branches, DRC and LVS passed.
+       Of ``make check-c0``, pins, scan shift, four-state reset and the
+       layout targets passed; the routed equivalence was running when this
+       record was written.
