@@ -71,6 +71,7 @@ Check lines of each level are in ``runs/excerpts/release_1_3_candidate.txt``.
        80.25), setup +36.9 ps, hold +9.7 ps, IR drop 2.224%, 205.75 cycles
        per 800 tests (B0's), mutants 96.7% of 30 and 100% of 20 in control,
        coverage 99.3% of lines and 95.5% of branches, DRC and LVS passed.
-       Of ``make check-c0``, pins, scan shift, four-state reset and the
-       layout targets passed; the routed equivalence was running when this
-       record was written.
+       Its own checks (``make check-c0``) all passed: pins, scan shift,
+       four-state reset, the layout targets, the routed netlist's
+       equivalence with C0's RTL and the scan enable slew (5 pins within
+       5% of the reference). The chain ended at 22:17:01.
