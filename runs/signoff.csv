@@ -117,7 +117,7 @@ nse_engine_b0,exceptions,22
 nse_engine_b0,hold_slack_ns,0.009542
 nse_engine_b0,max_delays_ns,1.1111
 nse_engine_b0,period_ns,1.1111
-nse_engine_b0,power_mw,98.0937
+nse_engine_b0,power_mw,100.142
 nse_engine_b0,setup_slack_ns,0.058776
 nse_engine_b0,synth_cells,65569
 nse_engine_b0,timed_endpoints,62782
