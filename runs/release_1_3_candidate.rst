@@ -22,9 +22,9 @@ things kept it from being one:
 - The record check of A0 failed on one figure: ``power_mw`` 100.15 against
   the record's 97.956, since the configurations now take power over the
   saturated window and the record held release 1.2's whole-run figure. The
-  same holds for B0 and the grade. A0's and the grade's rows were renewed by
-  ``--only power,ir --record`` runs on the same layouts (commit d2edf32 and
-  the next); C0 has no row yet.
+  same holds for B0 and the grade. A0's, the grade's and B0's rows were renewed
+  by ``--only power,ir --record`` runs on the same layouts; C0 has no row
+  yet.
 
 Layouts
 =======
