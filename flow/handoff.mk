@@ -61,8 +61,9 @@ handoff-g1066:
 	  HANDOFF_SDC_BASE=nse_engine_1066 HANDOFF_CONFIG=$(G1066_CONFIG)
 
 # revision C0 is laid out anew with A0's constraints and its own addition;
-# its timing models are compared port by port with A0's
-handoff-c0:
+# its timing models are compared port by port with A0's, which handoff-a0
+# makes first
+handoff-c0: handoff-a0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=c0 HANDOFF_RESULTS=$(C0_RESULTS) \
 	  HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_c0_func.sdc HANDOFF_CONFIG=$(C0_CONFIG) \
 	  HANDOFF_EXTRA=$(HANDOFF_DIR)/c0/ports_against_a0.txt
