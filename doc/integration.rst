@@ -387,8 +387,9 @@ has no XOR against A0. The host sees B0's register map and handshakes,
 including ``CONFIG`` bit 22 and ``STATUS`` bit 2.
 
 What changes for the array is its power. Over the workload's saturated window
-C0 draws 96.36 mW at the typical corner against B0's 100.14 mW (run P-C0-2,
-record Power recovery of C0): the standard cells take 15.16 mW against 18.98,
+C0 draws 96.36 mW at the typical corner against B0's 100.14 mW (run P-C0-2
+and the release 1.3 run, records Power recovery of C0 and Release 1.3): the
+standard cells take 15.16 mW against 18.98,
 and the SRAM macros 81.20 mW, whose fixed part (80.25 mW) is unchanged. The
 static IR drop at C0's worst bump offsets is 2.22% (VDD) and 1.97% (VSS), an
 estimate, within the block's share of 2.5%, with the bumps on the block's own
@@ -400,3 +401,15 @@ its views into ``build/handoff/c0`` under A0's names, with its functional
 constraints (A0's and ``nse_engine_c0_func.sdc``, which names the dispatch's
 copy of configuration bit 22), and compares each port's timing arcs with A0's
 models (``ports_against_a0.txt``).
+
+In the release 1.3 run (record Release 1.3) C0's models had A0's ports and
+arcs, and moved against A0's by at most these, at the slow corner (fast in
+parentheses): an input's setup time +80.9 ps at ``query_valid``, from 114.8
+to 195.6 ps (+35.9 ps); an input's hold time +43.2 ps at ``ahb_hsize``
+(+15.4 ps at ``load_valid``); clock to output +37.9 ps at ``ahb_hrdata``
+(+29.5 ps at ``result_data``); the latest clock tree path of ``clk_core``
++23.9 ps (+8.3 ps); and the minimum period of ``clk_core`` +21.7 ps, to
+1,079.7 ps (+13.4 ps). A top level that was closed with A0's models is timed
+again with C0's before C0 takes A0's place. The hand-off views passed their
+checks, and C0's hand-off constraints gave the same 1,696 port paths with
+the project's slack as its own constraints in both modes.

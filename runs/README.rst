@@ -299,6 +299,13 @@ analysis of ``scan_en`` lifted and no by-name list (setup +19.2 ps, hold
 +10.1 ps in the flow's final report, no router violation). Their layouts
 were not kept.
 
+The release run of commit 7bc6408 (record Release 1.3) rebuilt A0's, B0's
+and the grade's DEFs of release 1.2 and C0-2's DEF and GDS byte for byte.
+C0's row of ``runs/signoff.csv`` was written before it by a recording run of
+the checks that give the recorded figures, on C0-2 (``signoff run
+signoff/nse_engine_c0.toml --only bench,size,placement,routing,power,slack,
+constrained,exceptions,goals,record --record``), committed as 7bc6408.
+
 The release run of commit 52e44f3 (record Release 1.0) rebuilt the DEF of
 runs 12 and B0-2 byte for byte, as did the clean-checkout run of commit
 3115c37. Run 11 is the clean-checkout build of commit 3e8e8e4, whose DEF and netlist
