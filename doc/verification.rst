@@ -473,6 +473,20 @@ cycle and still pass (design review, row W4). Three checks hold C0 to B0:
   ``make check-c0`` runs the project's checks on C0's routed results as on the
   grade's, with C0's own reference for the scan enable slew.
 
+C0's spare flops must stay ungated (Specification, section Revision C0). The
+layout check's spare-group item (``spare_groups``, in ``make check``, ``make
+check-b0``, ``make check-g1066`` and ``make check-c0``) follows each spare
+flop's clock net up through the tree's buffers and inverters to the clock
+port and fails if a clock gate (a cell named ``ICG*``) drives it on the way.
+On the layouts of release 1.3 it found all 102 spare flops of A0, B0, the
+grade and C0 on leaves that no gate drives. ``make check-faults
+CHECK_FAULTS=spare_flop_gated`` plants the fault in a copy of a final DEF
+(the first spare flop clocked from a gate's output) and was seen to fail the
+item with one flop behind a gate, on A0's DEF and, with ``CHECK_RESULTS`` set
+to C0's results, on C0's. This part of the item came after release 1.3's
+commit; the release run's checks held the spare flops to clock leaves and
+chains only.
+
 The scripts the checks rest on have their own tests: the lockstep's renamer,
 wrapper generator and verdicts (``make lockstep-script-tests``), and the
 rewrite of the gates, which refuses a gated clock that it cannot rewrite.

@@ -266,12 +266,48 @@ result scan_chains [expr {$chain == 8 && [llength $broken] == 0 && $spread <= 10
     [expr {[llength $broken] ? ", [join $broken {, }]" : ""}]]
 
 # spare groups
-# every group mixes gates and flops, and its flops hang on a clock leaf and
-# sit on a chain
+# every group mixes gates and flops, and its flops hang on a clock leaf that
+# no clock gate drives and sit on a chain
+
+# whether a clock gate (a cell named ICG*) drives the clock net, through the
+# tree's buffers and inverters up to the clock port
+proc behind_clock_gate { net } {
+  for {set step 0} {$step < 64} {incr step} {
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  puts "spare_groups: clock path of [$net getName] longer than 64 cells"
+  return 1
+}
+
 set unmixed {}
 set spare_flops 0
 set off_chain 0
 set on_root 0
+set gated 0
 dict for {group members} $spares {
   set flops 0
   foreach inst $members {
@@ -283,6 +319,8 @@ dict for {group members} $spares {
       set clock_net [[$inst findITerm CLK] getNet]
       if { $clock_net eq "NULL" || [llength [$clock_net getBTerms]] > 0 } {
         incr on_root
+      } elseif { [behind_clock_gate $clock_net] } {
+        incr gated
       }
     }
   }
@@ -291,10 +329,11 @@ dict for {group members} $spares {
     lappend unmixed $group
   }
 }
-result spare_groups [expr {[dict size $spares] > 0 && [llength $unmixed] == 0 && $off_chain == 0 && $on_root == 0}] \
-  [format "%d groups, %d not mixed%s, %d spare flops, %d off the chains, %d not on a clock leaf" \
+result spare_groups [expr {[dict size $spares] > 0 && [llength $unmixed] == 0 && $off_chain == 0 && $on_root == 0 \
+    && $gated == 0}] \
+  [format "%d groups, %d not mixed%s, %d spare flops, %d off the chains, %d not on a clock leaf, %d behind a clock gate" \
     [dict size $spares] [llength $unmixed] [expr {[llength $unmixed] ? " ([lrange $unmixed 0 4])" : ""}] \
-    $spare_flops $off_chain $on_root]
+    $spare_flops $off_chain $on_root $gated]
 
 # utilization
 set core_area [expr {double([$core dx]) * [$core dy]}]

@@ -82,7 +82,7 @@ check-layout:
 # each fault is planted in a copy under build/checks/faults, and the check
 # run on that copy must fail and print the line given
 CHECK_FAULT_DIR := $(CHECK_DIR)/faults
-CHECK_FAULTS := scan_chain_cut ready_without_reset slvt_swap spare_group_removed layout_chain_cut m7_track_wire
+CHECK_FAULTS ?= scan_chain_cut ready_without_reset slvt_swap spare_group_removed spare_flop_gated layout_chain_cut m7_track_wire
 plant_layout = FLOW_HOME=$(FLOW_HOME) FAULT_KIND=$(1) FAULT_INPUT=$(CHECK_DEF) FAULT_OUTPUT=$(CHECK_FAULT_DIR)/$(2).def \
 	openroad -no_init -threads $(CHECK_THREADS) -exit scripts/plant_layout_fault.tcl
 
@@ -103,6 +103,10 @@ fault_slvt_swap_says = FAIL slvt_share
 fault_spare_group_removed_plant = $(call plant_layout,spare_group,spare_group_removed)
 fault_spare_group_removed_check = check-layout CHECK_DEF=$(CHECK_FAULT_DIR)/spare_group_removed.def
 fault_spare_group_removed_says = FAIL spare_reach
+
+fault_spare_flop_gated_plant = $(call plant_layout,spare_gated,spare_flop_gated)
+fault_spare_flop_gated_check = check-layout CHECK_DEF=$(CHECK_FAULT_DIR)/spare_flop_gated.def
+fault_spare_flop_gated_says = FAIL spare_groups
 
 fault_layout_chain_cut_plant = $(call plant_layout,chain_cut,layout_chain_cut)
 fault_layout_chain_cut_check = check-layout CHECK_DEF=$(CHECK_FAULT_DIR)/layout_chain_cut.def

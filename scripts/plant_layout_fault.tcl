@@ -149,6 +149,34 @@ switch $::env(FAULT_KIND) {
     $encoder end
     puts "plant: M7 wire at x [expr {$x / double($dbu)}] um, track $middle"
   }
+  spare_gated {
+    # hang the first spare flop's clock pin on the output of a clock gate
+    set gate_net NULL
+    foreach inst [$block getInsts] {
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set gate_net [[$inst findITerm GCLK] getNet]
+        if { $gate_net ne "NULL" } {
+          break
+        }
+      }
+    }
+    set flop NULL
+    foreach name [lsort -dictionary [lmap i [$block getInsts] {$i getName}]] {
+      set inst [$block findInst $name]
+      if { [string match spare_* $name] && [string match SDF* [[$inst getMaster] getName]] } {
+        set flop $inst
+        break
+      }
+    }
+    if { $gate_net eq "NULL" || $flop eq "NULL" } {
+      puts "plant: no clock gate output or no spare flop"
+      exit 1
+    }
+    set clk [$flop findITerm CLK]
+    $clk disconnect
+    $clk connect $gate_net
+    puts "plant: [$flop getName] clocked from [$gate_net getName]"
+  }
   default {
     puts "plant: no fault of kind $::env(FAULT_KIND)"
     exit 1
