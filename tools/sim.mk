@@ -5,6 +5,8 @@ SIM_RUNS ?= workload saturate stream_offsets radius corrupt ahb core_reset fabri
 SIM_SEED ?= 1
 SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 1.1111
+# folders of the testbench's include files, for a tree whose bench has them
+SIM_INCLUDES ?=
 SIM_RAM_MODEL := $(SIM_DIR)/fakeram_256x128.v
 SIM_CELL_MODEL := $(SIM_DIR)/kit_cells.v
 SIM_KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -34,7 +36,7 @@ sim: $(SIM_DIR)/files.f
 	failed=""; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy_$$run.log; \
-	  poppy sim -f $(SIM_DIR)/files.f --top nse_engine_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	  poppy sim -f $(SIM_DIR)/files.f $(addprefix -I,$(SIM_INCLUDES)) --top nse_engine_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
 	    --timescale 1ns/1ps +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "sim: $$run PASS"; \
 	  else echo "sim: $$run FAIL ($$log)"; grep -m 3 'BENCH FAIL\|Error\|error' $$log; failed="$$failed $$run"; fi; \
@@ -43,7 +45,7 @@ sim: $(SIM_DIR)/files.f
 
 $(SIM_DIR)/verilator/Vnse_engine_tb: $(SIM_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module nse_engine_tb \
-	  -Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) $(SIM_SOURCES) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	  $(addprefix -I,$(SIM_INCLUDES)) -Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) $(SIM_SOURCES) > $(SIM_DIR)/verilator_build.log 2>&1 \
 	  || (tail -n 30 $(SIM_DIR)/verilator_build.log; exit 1)
 
 sim-verilator: $(SIM_DIR)/verilator/Vnse_engine_tb
