@@ -387,6 +387,7 @@ Query stream
   to the previous cycle as holding a context and every context released by the
   previous cycle as free. The count is given in the specification, section
   Dispatch and loading.
+* In C1, the core's copy of ``QUERY_HOLD`` was 0 in the previous cycle.
 
 With one context free and ``query_valid`` held at 1, a query is transferred and
 ``query_ready`` is 0 in the next cycle, unless a context is released in the
@@ -531,7 +532,10 @@ Registers
      - 0
      - Read 0, writes ignored in A0. In B0 bit 22 is ``LATE_ACCEPT``, read and
        write, reset 0 by a fabric reset, read back as written (see the
-       specification, section Revision B0).
+       specification, section Revision B0). In C1 bit 23 is ``QUERY_HOLD``,
+       read and write, reset 0 by a fabric reset, read back as written: while
+       the core's copy of it is 1, ``query_ready`` is 0 (see the
+       specification, section Revision C1).
 
 A read returns the fabric's register at once. The core receives a new value in
 the first configuration round that carries it and uses it in each decision of
@@ -542,6 +546,21 @@ Results match the reference model when the configuration changes only while no
 query is in flight, followed by a ``STATUS`` read. A window with ``WINDOW_LO``
 above ``WINDOW_HI`` accepts no count, so every query then ends with the cap
 flag or an error.
+
+In C1 the host can change the window or the cap without stopping the query
+source:
+
+1. write ``CONFIG`` with ``QUERY_HOLD`` = 1;
+2. read ``STATUS`` until ``HELD`` is 1;
+3. write ``CONFIG`` with the new window and cap, ``QUERY_HOLD`` still 1;
+4. read ``STATUS`` once, so that the word has reached the core;
+5. write ``CONFIG`` with ``QUERY_HOLD`` = 0.
+
+Results then match the reference model. Tree loads are not held. After a
+fabric reset alone the hold is released within two configuration copies, and
+``HELD`` can read 1 until then; after a core reset alone a hold still set in
+the fabric is in force before the first query is accepted (see the
+specification, section Revision C1).
 
 ``STATUS`` (0x008), read, write one to clear
 --------------------------------------------
@@ -575,7 +594,10 @@ in all.
      - read
      - 0
      - Read 0, writes ignored in A0. In B0 bit 2 is ``CAP``, read and W1C,
-       sticky, set when a query ends with the cap flag.
+       sticky, set when a query ends with the cap flag. In C1 bit 3 is
+       ``HELD``, read only: the core's copy of ``QUERY_HOLD`` is 1, no context
+       is busy, and no query is in the input register or can still be
+       transferred.
    * - [4]
      - ``TREE_LOADED``
      - read

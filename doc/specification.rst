@@ -1292,3 +1292,112 @@ the gate of the query beat register, and ``load_valid`` into the gate of the
 load beat registers. The beat registers stay right behind their pins and are
 timed at the gated clock's arrival. The gate of ``result_data`` takes
 ``result_ready`` through the merge's pop logic, as its data enable did in B0.
+
+Revision C1
+===========
+
+Revision C1 (``nse_engine_c1``) is a metal-only revision of C0's final routed
+database that lets the host hold one engine's query stream and see when the
+engine is empty, so that a window or cap change can be made between walks
+without stopping the query source. With ``QUERY_HOLD`` never written 1, C1 is
+C0 at every port in every cycle. Its RTL is C0's with the patches of ``c1/``
+(one a unit) applied after those of ``eco/`` and ``c0/``, and its layout is
+C0's final database with the change script ``flow/eco_c1.tcl`` applied. C1
+keeps B0's rules for a metal change: each of its two parts (the hold, and
+``HELD``) stays within 30 gates taken from the spare cells, no instance is
+added, moved or resized, the clock tree stays as it is, and C1 is proven
+equivalent to its changed RTL. Its limits are C0's.
+
+Query hold
+----------
+
+``CONFIG`` bit 23 (``QUERY_HOLD``) is a fabric register, reset to 0 by a
+fabric reset, written and read back like the other ``CONFIG`` bits; a read
+right behind a ``CONFIG`` write returns the written bit, as for the others. It
+travels to the core as bit 23 of the configuration word, through the holding
+register and the capture of section Crossings, with the rest of the word.
+
+The core's copy of the bit is bit 23 of the core's configuration word, ``Q``.
+It takes the fabric's bit at every configuration copy, in every dispatch state
+(unlike bit 22, which the dispatch takes only in ``LOADING``), holds it between
+copies, and is 0 after a core reset, as the word returns to its defaults.
+
+Let ``Q(n)`` be the copy in cycle ``n``. ``query_ready`` is 1 in cycle ``n+1``
+only when ``Q(n)`` is 0, besides the conditions of section Dispatch and
+loading; with ``Q`` at 0 those conditions alone decide it, as in C0. So
+``query_ready`` is 0 from the cycle after the copy becomes 1, and it may rise
+again from the cycle after the copy becomes 0. The acceptance rules and the
+count rule are unchanged. Under the late rule a source that saw
+``query_ready`` at 1 in the cycle before it fell may still send one query in
+the cycle in which it is 0; that query is transferred, and, at ``T`` = 2, it
+has a free context.
+
+Tree loads are not held. A load request moves the dispatch to ``DRAINING`` and
+then ``LOADING`` as in C0, and a load that starts while the hold is set runs
+as in C0; ``query_ready`` stays 0 after the load for as long as ``Q`` is 1.
+
+``HELD``
+--------
+
+``STATUS`` bit 3 (``HELD``) is read only. Let ``D(n)`` be 1 when, in cycle
+``n``, no context is busy, ``query_ready`` is 0 in cycles ``n`` and ``n-1``,
+and, with the late rule in force, also in cycle ``n-2``: the condition under
+which ``DRAINING`` ends. The core status word's bit 3 is 1 in cycle ``n+1``
+when the core is not in reset in cycle ``n`` and ``Q(n)``, ``D(n)`` and
+``Q(n+1)`` are all 1, and 0 otherwise. It is taken in the same snapshot as
+the other bits of ``STATUS``. When it reads 1, the copy is 1, ``BUSY`` is 0,
+no query is in the input register, and none can still be transferred under
+the rule in force, for as long as the copy stays 1. ``HELD`` reads 1 in the
+snapshot after a core reset only once a copy with bit 23 at 1 has arrived.
+
+Host sequence
+-------------
+
+1. Write ``CONFIG`` with ``QUERY_HOLD`` = 1 (the other fields as they stand).
+2. Read ``STATUS`` until ``HELD`` is 1.
+3. Write ``CONFIG`` with the new window and cap, and ``QUERY_HOLD`` still 1.
+4. Read ``STATUS`` once, so that the word has reached the core (section
+   Crossings: a read waits for every earlier write to reach the core).
+5. Write ``CONFIG`` with ``QUERY_HOLD`` = 0.
+
+Every query accepted before step 2's ``HELD`` has then been decided wholly by
+the old word, and every query accepted after step 5 by the new one, so the
+results match the reference model.
+
+Resets with the hold set
+------------------------
+
+* Fabric reset alone. The fabric's bit is 0 from the first edge of the reset.
+  A round that the reset cuts can still deliver the old word, with bit 23 at
+  1; the rounds after the reset carry 0 (section Crossings: no round starts
+  until the synchronized acknowledge has been low for 8 fabric cycles). So the
+  core's copy is 0 from the first or the second configuration copy that
+  completes after the reset began, ``query_ready`` can rise again from the
+  cycle after that copy, and ``HELD`` can read 1 until then, also in a
+  ``STATUS`` read while ``CONFIG`` already reads 0 (design review, Revision C1
+  plan, Q2). A ``STATUS`` read after a ``CONFIG`` or ``STATUS`` write made
+  after the reset reads the released copy, since its snapshot waits for a
+  round loaded after that write (section Crossings).
+* Core reset alone. The copy is 0 from the first edge of the synchronized
+  reset, and ``query_ready`` and ``HELD`` are 0 while the core is in reset.
+  After the reset ``query_ready`` stays 0 until the first configuration copy
+  since the reset has completed (section Dispatch and loading), and that copy
+  brings the fabric's bit, so with ``QUERY_HOLD`` still 1 in the fabric the
+  hold is in force before the first query is accepted: ``Q`` and the received
+  flag change at the same edge.
+* Both resets. Each has the effect above; after both have ended the copy is 0
+  from the first configuration copy that carries the fabric's default.
+
+The reset lengths are those of sections Core reset and Fabric reset.
+
+Crossing
+--------
+
+The copy is the configuration word's own bit 23, loaded from the holding
+register at the same edge and under the same synchronized request as the rest
+of the word, so the existing bound from the holding register to the word
+(1111.1 ps, no hold check; section Crossings) covers it, and C1 adds no
+crossing path. Every new path of C1 lies within one clock: the fabric
+register, its read-back and its load into the holding register on
+``clk_fabric``; the gate on ``query_ready``'s input and ``HELD`` on
+``clk_core``.
