@@ -1401,3 +1401,46 @@ crossing path. Every new path of C1 lies within one clock: the fabric
 register, its read-back and its load into the holding register on
 ``clk_fabric``; the gate on ``query_ready``'s input and ``HELD`` on
 ``clk_core``.
+
+Implementation
+--------------
+
+C0's final netlist (release 1.3) already holds what the change rewires:
+``hold[23]`` of the configuration holding register, kept, whose input loads
+0 with the rest of the word; ``word[23]`` of the core's configuration word,
+kept and loaded from ``hold[23]`` at every capture; the second spare status
+flop (status word bit 3), kept with its input on a tie cell; two free spare
+flops on ``clk_fabric`` in each of spare groups 12 and 13, beside the register
+port, on clock leaves that no gate drives; and free spare gates within 12 um of
+the ``query_ready`` flop and of the status flop. The change script picks each
+spare as the nearest free one of its kind to the cell that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Function
+     - Cells
+     - Spare groups
+   * - ``QUERY_HOLD`` register, its reset and write
+     - 1 spare flop, 4 spare gates
+     - 12 (``clk_fabric``)
+   * - Input buffer of ``ahb_hwdata[23]``
+     - 1 spare gate
+     - 20, beside the pin
+   * - Read-back into read data bit 23
+     - 3 spare gates
+     - 12
+   * - Load of ``hold[23]`` from the register
+     - 2 spare gates
+     - 13
+   * - Gate on ``query_ready``'s input
+     - 1 spare gate
+     - 09, beside the dispatch
+   * - ``HELD``: next state of the status flop and its mask by the copy
+     - 3 spare gates, the second spare status flop
+     - 12
+
+The hold takes 12 spare cells and ``HELD`` 3, counted from C1's netlist by
+``make check-c1-spares``. The flop keeps its place on the scan chain it was
+stitched into in C0.

@@ -106,10 +106,10 @@ dict for {group members} $spares {
   }
 }
 set free_share [expr {100.0 * $free_count / [llength $instances]}]
-if { [info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "b0" } {
+if { [info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) in {b0 c1} } {
   result spare_share [expr {$spare_count > 0}] \
-    [format "B0 figure, not held to 2%% after the metal-only change: %d of %d spare cells left free, %.2f%% of %d instances" \
-      $free_count $spare_count $free_share [llength $instances]]
+    [format "%s figure, not held to 2%% after the metal-only change: %d of %d spare cells left free, %.2f%% of %d instances" \
+      [string toupper $::env(CHECK_REVISION)] $free_count $spare_count $free_share [llength $instances]]
 } else {
   result spare_share [expr {$share >= 2.0 && $free_count == $spare_count}] \
     [format "%d spare cells in %d groups, %d free, %.2f%% of %d instances, at least 2%%" \

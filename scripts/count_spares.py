@@ -3,7 +3,8 @@
 
 A spare cell is taken when one of its logic inputs has left its group's
 tie-low net. It belongs to the change whose prefix names the net on its output,
-or for a flop the net on its D input. Exits 1 when a change takes more than
+or for a flop the net on its D input; the revision (b0 or c1, the second
+argument, b0 when left out) gives the changes and their prefixes. Exits 1 when a change takes more than
 the limit, when a taken spare belongs to no change, or when the netlist holds
 no spare cell at all."""
 import collections
@@ -11,7 +12,11 @@ import re
 import sys
 
 LIMIT = 30
-CHANGES = {"b0_ready_": "query_ready threshold and late acceptance", "b0_cap_": "cap sticky status bit"}
+# each revision's changes by the prefix of their nets
+REVISIONS = {
+    "b0": {"b0_ready_": "query_ready threshold and late acceptance", "b0_cap_": "cap sticky status bit"},
+    "c1": {"c1_hold_": "query hold", "c1_held_": "HELD status bit"},
+}
 OUTPUTS = {"Y", "QN", "Q"}
 SKIPPED = {"CLK", "SE", "SI"}
 
@@ -28,6 +33,11 @@ def instances(path):
 
 def main():
     netlist = sys.argv[1]
+    revision = sys.argv[2] if len(sys.argv) > 2 else "b0"
+    if revision not in REVISIONS:
+        print(f"FAIL spares: no revision {revision}")
+        return 1
+    changes = REVISIONS[revision]
     total = 0
     taken = collections.defaultdict(list)
     failures = []
@@ -38,7 +48,7 @@ def main():
         if all(n == group + "_low" for n in inputs.values()):
             continue
         label = pins.get("D") if "D" in pins else next((pins[p] for p in OUTPUTS if p in pins), "")
-        change = next((prefix for prefix in CHANGES if label.startswith(prefix)), None)
+        change = next((prefix for prefix in changes if label.startswith(prefix)), None)
         if change is None:
             failures.append(f"{name} ({cell}) is taken but its net {label} names no change")
             continue
@@ -46,7 +56,7 @@ def main():
     if total == 0:
         print(f"FAIL spares: {netlist} holds no spare cell")
         return 1
-    for prefix, description in CHANGES.items():
+    for prefix, description in changes.items():
         cells = taken[prefix]
         verdict = "PASS" if len(cells) <= LIMIT else "FAIL"
         print(f"{verdict} {prefix.rstrip('_')}: {len(cells)} spare cells (at most {LIMIT}), {description}")

@@ -1,6 +1,6 @@
 lassign $argv kind input output listing
 if { $output eq "" } {
-  puts "plant: usage tclsh plant_netlist_fault.tcl scan_cut|ready_unknown|spare_overuse|threshold_one INPUT OUTPUT ?LISTING?"
+  puts "plant: usage tclsh plant_netlist_fault.tcl scan_cut|ready_unknown|spare_overuse|spare_overuse_c1|threshold_one|hold_ungated INPUT OUTPUT ?LISTING?"
   exit 1
 }
 
@@ -86,6 +86,54 @@ switch $kind {
       exit 1
     }
     puts "plant: $taken free spare inverters given to the cap change"
+  }
+  spare_overuse_c1 {
+    # twenty-eight more free spare inverters taken by C1's HELD change, 31 in all
+    set taken 0
+    set index 0
+    foreach line $lines {
+      if { $taken < 28 && [regexp {^(\s*INVx1_ASAP7_75t_\w+ spare_\d+_inv_\d+ )\(\.A\(spare_\d+_low\)\);$} $line -> head] } {
+        set lines [lreplace $lines $index $index "${head}(.A(c1_held_empty_n), .Y(c1_held_extra_$taken));"]
+        incr taken
+      }
+      incr index
+    }
+    if { $taken < 28 } {
+      puts "plant: only $taken free spare inverters in $input"
+      exit 1
+    }
+    puts "plant: $taken free spare inverters given to the HELD change"
+  }
+  hold_ungated {
+    # query_ready's flop back on C0's next-state net, past the hold's gate
+    lassign [find_instance $lines {^u_dispatch\.query_ready\$}] first last name
+    regexp {\.D\(([^()]*)\)} [join [lrange $lines $first $last] " "] -> gated
+    if { $gated ne "c1_hold_query_ready_next" } {
+      puts "plant: $name is fed from $gated, not from the hold's gate"
+      exit 1
+    }
+    set index 0
+    set ungated ""
+    foreach line $lines {
+      if { [regexp {^\s*AO22\w+ (spare_\d+_ao22_\d+) \(} $line -> gate_name] } {
+        set gate_last $index
+        while { [string first ");" [lindex $lines $gate_last]] < 0 } {
+          incr gate_last
+        }
+        set statement [join [lrange $lines $index $gate_last] " "]
+        if { [string first ".Y(c1_hold_query_ready_next)" $statement] >= 0 } {
+          regexp {\.A1\(([^()]*)\)} $statement -> ungated
+          break
+        }
+      }
+      incr index
+    }
+    if { $ungated eq "" } {
+      puts "plant: no spare gate drives c1_hold_query_ready_next in $input"
+      exit 1
+    }
+    set lines [connect_pin $lines $first $last D $ungated]
+    puts "plant: $name fed from $ungated past $gate_name"
   }
   threshold_one {
     # the threshold's two low bits back on their A0 tie cells
