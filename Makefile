@@ -19,9 +19,11 @@ help:
 	@echo "make g1066-gds  speed grade 1066: B0's function at 0.9375 ns, synthesized and laid out in A0's tile"
 	@echo "make check-g1066  the own checks on the grade's routed results"
 	@echo "make handoff    the hand-off views of both revisions and of the grade"
-	@echo "make signoff    A0, B0, C0 and the grade to GDS, their sign-off runs, the own checks and the XOR"
+	@echo "make signoff    A0, B0, C0, C1 and the grade to GDS, their sign-off runs, the own checks and the XORs"
 	@echo "make c0-gds    revision C0: B0's function with its standard cells' power recovered, laid out in A0's tile"
 	@echo "make check-c0  the own checks on C0's routed results; make lockstep-sim4 and make gate-proof hold C0 to B0"
+	@echo "make c1-gds    revision C1, the metal-only change of C0's final database that adds the query hold"
+	@echo "make check-c1  the own checks on C1's routed results"
 
 include $(sort $(wildcard model/*.mk))
 include $(sort $(wildcard tools/*.mk))
@@ -60,9 +62,9 @@ ci:
 
 .PHONY: signoff
 
-# revisions A0, B0 and C0 and the speed grade 1066 from the checkout to GDS,
-# the sign-off command on each, the own checks, the XOR of A0's and B0's GDS
-# and the hand-off views. The layouts are built one after another (minutes);
+# revisions A0, B0, C0 and C1 and the speed grade 1066 from the checkout to
+# GDS, the sign-off command on each, the own checks, the XORs of B0 against A0
+# and C1 against C0, and the hand-off views. The layouts are built one after another (minutes);
 # then the levels' sign-off runs and own checks go side by side, one chain a
 # level and SIGNOFF_PARALLEL chains at a time, each sign-off run on
 # SIGNOFF_LEVEL_JOBS threads (three chains of 5 on the machine's 15 cores),
@@ -72,18 +74,27 @@ SIGNOFF_B0_CONFIG := signoff/nse_engine_b0.toml
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVEL_JOBS ?= 5
 # each sign-off run holds about 8 GB itself: four at once ran out of the
-# machine's 48 GB, so three chains run at a time, C0's first
+# machine's 48 GB, so three chains run at a time, the longest first
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_CHAINS := c0 a0 g1066 b0
+SIGNOFF_CHAINS := c0 g1066 a0 c1 b0
 SIGNOFF_CHAIN_DIR := build/signoff/chains
-signoff_chain_a0 = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine || status=1; \
+# each sign-off run's peak memory and time, into its chain's log
+SIGNOFF_MEASURE = /usr/bin/time -f "sign-off run of $(1): peak memory %M kB, %e s"
+signoff_chain_a0 = $(call SIGNOFF_MEASURE,a0) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
+	--out build/signoff/nse_engine || status=1; \
 	$(MAKE) --no-print-directory check || status=1
-signoff_chain_b0 = signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_b0 || status=1; \
+signoff_chain_b0 = $(call SIGNOFF_MEASURE,b0) signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
+	--out build/signoff/nse_engine_b0 || status=1; \
 	$(MAKE) --no-print-directory check-b0 check-xor || status=1
-signoff_chain_g1066 = signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_1066 || status=1; \
+signoff_chain_g1066 = $(call SIGNOFF_MEASURE,g1066) signoff run $(G1066_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
+	--out build/signoff/nse_engine_1066 || status=1; \
 	$(MAKE) --no-print-directory check-g1066 || status=1
-signoff_chain_c0 = signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nse_engine_c0 || status=1; \
+signoff_chain_c0 = $(call SIGNOFF_MEASURE,c0) signoff run $(C0_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
+	--out build/signoff/nse_engine_c0 || status=1; \
 	$(MAKE) --no-print-directory check-c0 || status=1
+signoff_chain_c1 = $(call SIGNOFF_MEASURE,c1) signoff run $(C1_SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
+	--out build/signoff/nse_engine_c1 || status=1; \
+	$(MAKE) --no-print-directory check-c1 || status=1
 
 # one level's chain, its output and status in files of its own
 signoff-chain-%:
@@ -92,7 +103,8 @@ signoff-chain-%:
 	  > $(SIGNOFF_CHAIN_DIR)/$*.log 2>&1
 
 signoff: gds bump-sources-current-a0 b0-gds b0-synth bump-sources-current-b0 g1066-gds bump-sources-current-g1066 \
-		c0-gds bump-sources-current-c0 $(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json $(C0_TREE)/design.json
+		c0-gds bump-sources-current-c0 c1-gds c1-synth $(CHECK_CELLS) $(B0_TREE)/design.json $(G1066_TREE)/design.json \
+		$(C0_TREE)/design.json $(C1_TREE)/design.json
 	@rm -rf $(SIGNOFF_CHAIN_DIR) && mkdir -p $(SIGNOFF_CHAIN_DIR)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 	@status=0; \

@@ -11,11 +11,11 @@ HANDOFF_SDC_BASE ?= nse_engine
 # the flow settings that the sessions read
 HANDOFF_CONFIG ?= flow/config.mk
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 handoff-c0 check-xor
+.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 handoff-c0 handoff-c1 check-xor
 
 # the revisions one after the other, to keep to the threads given
 .NOTPARALLEL: handoff
-handoff: handoff-a0 handoff-b0 handoff-g1066 handoff-c0
+handoff: handoff-a0 handoff-b0 handoff-g1066 handoff-c0 handoff-c1
 
 # sessions
 # the stock flow's run target gives each session the platform's file lists.
@@ -67,6 +67,13 @@ handoff-c0: handoff-a0
 	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=c0 HANDOFF_RESULTS=$(C0_RESULTS) \
 	  HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_c0_func.sdc HANDOFF_CONFIG=$(C0_CONFIG) \
 	  HANDOFF_EXTRA=$(HANDOFF_DIR)/c0/ports_against_a0.txt
+
+# revision C1 is the metal-only change of C0, with C0's constraints, and its
+# GDS is held against C0's
+handoff-c1:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=c1 HANDOFF_RESULTS=$(C1_RESULTS) \
+	  HANDOFF_FUNC_SDC_EXTRA=constraints/nse_engine_c0_func.sdc HANDOFF_CONFIG=$(C0_CONFIG) \
+	  HANDOFF_EXTRA=$(HANDOFF_DIR)/c1/gds_xor.txt HANDOFF_BASE_RESULTS=$(C0_RESULTS)
 
 ifdef HANDOFF_REVISION
 HANDOFF_OUT := $(HANDOFF_DIR)/$(HANDOFF_REVISION)
@@ -173,6 +180,11 @@ $(HANDOFF_WORK)/check.txt: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 $(HANDOFF_DIR)/b0/gds_xor.txt: $(A0_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.gds scripts/gds_xor.py
 	mkdir -p $(@D)
 	$(call gds_xor,$(A0_RESULTS)/6_final.gds,$(HANDOFF_RESULTS)/6_final.gds,$@.tmp)
+	mv $@.tmp $@
+# the metal-only revision of C0 against C0, whose results the command line gives
+$(HANDOFF_DIR)/c1/gds_xor.txt: $(HANDOFF_BASE_RESULTS)/6_final.gds $(HANDOFF_RESULTS)/6_final.gds scripts/gds_xor.py
+	mkdir -p $(@D)
+	$(call gds_xor,$(HANDOFF_BASE_RESULTS)/6_final.gds,$(HANDOFF_RESULTS)/6_final.gds,$@.tmp)
 	mv $@.tmp $@
 # each port's timing arcs in C0's models against A0's, at both corners
 $(HANDOFF_DIR)/c0/ports_against_a0.txt: $(HANDOFF_DIR)/a0/nse_engine_slow.lib $(HANDOFF_DIR)/a0/nse_engine_fast.lib \

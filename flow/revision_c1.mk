@@ -107,3 +107,4 @@ check-c1-xor:
 
 check-c1-scan check-c1-xprop check-c1-layout: check-c1-%:
 	$(C1_CHECK) check-$*
+C1_SIGNOFF_CONFIG := signoff/nse_engine_c1.toml
