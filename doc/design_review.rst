@@ -820,8 +820,10 @@ corrected for every row before the RTL patches were written.
        formal check proves C0 against B0 with the gates as load enables.
      - ``make gate-proof``: eight modules proven by induction with registers
        matched by name; the radius controller's outputs by 3-induction; the
-       top's beat registers left unproven by name and covered by the lockstep
-       only. ``make gate-proof-fault``: two planted enable faults caught.
+       top's beat registers and the radius controller's held registers equal
+       whenever they are read, on output-level miters of the top and the lane
+       (``make gate-proof-held``). ``make gate-proof-fault``: five planted
+       enable faults caught.
    * - G8
      - The kit's gate model keeps its state when its enable is X, so an X
        enable never shows in simulation; ``scan_out`` differs between a
@@ -835,7 +837,9 @@ corrected for every row before the RTL patches were written.
        unchecked.
      - Low
      - Its outputs are compared in every write cycle.
-     - ``make gate-proof``: the radius controller's output-level proof.
+     - ``make gate-proof``: the radius controller's output-level proof, and
+       the lane's miter, which holds each held register equal whenever it is
+       read.
 
 Results
 =======

@@ -465,10 +465,54 @@ cycle and still pass (design review, row W4). Three checks hold C0 to B0:
   C0 equal to B0's by induction with the registers matched by name. The
   dispatch and the lane need one invariant each, proven on its own after a
   reset. The radius controller's registers that C0 holds while B0 reloads
-  them, and the top's beat registers, are left unproven by name; the radius
-  controller's outputs are proven by 3-induction on a miter of the two.
-  ``make gate-proof-fault`` shows a term taken out of a context gate's enable
-  (the count's ``particle_inside``, the control's reset) caught.
+  them, and the top's beat registers, differ by name in cycles in which
+  nothing reads them, so the register-matched proof leaves them unproven by
+  name; a cover run reaches such a difference for each of them one cycle
+  after the reset. ``make gate-proof-held`` (in ``make gate-proof``) proves
+  them on two output-level miters of B0 and C0, the top with its dispatch and
+  loader and the lane with its radius controller and eight contexts, the
+  other submodules cut as in the module proofs. From one power-up state and
+  a reset, 3-induction holds every output, every cut submodule input and
+  every other register equal in every cycle, and each register of the table
+  below equal in the cycles in which it is read. The radius controller's own
+  output miter (3-induction) is kept. ``make gate-proof-fault`` shows a term
+  taken out of a context gate's enable (the count's ``particle_inside``, the
+  control's reset) caught, and ``make gate-proof-held-fault`` three more (the
+  query capture without ``query_ready_seen``, the load beat's gate opened a
+  cycle late, the multiplier's enable without the decide state), each with a
+  counterexample at the input of a lane, the crossbar or the issue unit. The
+  module proofs alone pass the first two of these.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 22 30 14
+
+     * - Registers
+       - May differ from B0
+       - Proven equal
+       - Miter
+     * - ``query_data_q``
+       - while no beat can be taken
+       - on the dispatch's ``query_accept``
+       - top
+     * - ``load_target_q``, ``load_address_q``, ``load_record_q``
+       - while ``load_valid`` is low
+       - on the loader's ``load_accept``
+       - top
+     * - ``selected``, ``init``, ``h_q``, ``lower_q``, ``upper_q``,
+         ``below_q``, ``above_q``, ``restarts_q``, ``count``, ``restart_q``,
+         ``square_q``
+       - in idle
+       - in decide, check, multiply and write
+       - lane
+     * - ``product``, ``step``
+       - in idle and decide
+       - in check, multiply and write
+       - lane
+
+  Both miters assume one power-up state shared by B0 and C0, since registers
+  without a reset load during the reset from their power-up values, and the
+  cut submodules equal, as the module proofs do.
 - The sign-off command's equivalence holds C0's netlist against C0's RTL, and
   ``make check-c0`` runs the project's checks on C0's routed results as on the
   grade's, with C0's own reference for the scan enable slew.
