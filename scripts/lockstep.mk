@@ -72,16 +72,16 @@ $(LOCKSTEP_DIR)/nse_engine_lockstep.sv: $(B0_TREE)/design.json $(C0_TREE)/design
 	$(LOCKSTEP_PYTHON) $(LOCKSTEP_WRAPPER) --ports $(B0_TREE)/rtl/nse_engine.v --same-ports $(C0_TREE)/rtl/nse_engine.v \
 		--out $@ $(LOCKSTEP_CLOCKS) $(LOCKSTEP_DOMAINS)
 
-# $(call lockstep_files,LIST,WRAPPER,FIRST_DIR,SECOND_DIR)
-lockstep_files = mkdir -p $(dir $(1)) && printf '%s\n' $(LOCKSTEP_LIBRARY) $(2) $(3)/*.v $(4)/*.v $(LOCKSTEP_BENCH) > $(1)
+# $(call lockstep_files,LIST,WRAPPER,FIRST_DIR,SECOND_DIR[,LIBRARY])
+lockstep_files = mkdir -p $(dir $(1)) && printf '%s\n' $(or $(5),$(LOCKSTEP_LIBRARY)) $(2) $(3)/*.v $(4)/*.v $(LOCKSTEP_BENCH) > $(1)
 
 # $(call lockstep_verilate,DIR,FILE_LIST): the bench with the wrapper, built once in DIR
 lockstep_verilate = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--top-module nse_engine_tb -I$(C0_TREE)/tb -Mdir $(1) -j $(LOCKSTEP_BUILD_JOBS) -f $(2) > $(1)/../verilator_build.log 2>&1 \
 	|| { tail -n 30 $(1)/../verilator_build.log; exit 1; }
 
-# $(call lockstep_verilator_runs,BINARY,LABEL,RUNS,SEEDS[,RUNNER OPTIONS])
-lockstep_verilator_runs = $(LOCKSTEP_PYTHON) $(LOCKSTEP_RUNNER) --label $(2) --logs $(LOCKSTEP_DIR)/logs \
+# $(call lockstep_verilator_runs,BINARY,LABEL,RUNS,SEEDS[,RUNNER OPTIONS[,LOG_DIR]])
+lockstep_verilator_runs = $(LOCKSTEP_PYTHON) $(LOCKSTEP_RUNNER) --label $(2) --logs $(or $(6),$(LOCKSTEP_DIR)/logs) \
 	--jobs $(LOCKSTEP_JOBS) --timeout $(LOCKSTEP_TIMEOUT) --runs "$(3)" --seeds "$(4)" $(5) \
 	--command "$(1) +test={run} +seed={seed} +period_ns=$(LOCKSTEP_PERIOD_NS) +verilator+error+limit+1000"
 

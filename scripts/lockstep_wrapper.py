@@ -6,9 +6,10 @@ with four-state inequality (!==) just before every rising edge of every clock.
 
 usage: lockstep_wrapper.py --ports FILE [--same-ports FILE ...] --out FILE
                            [--module nse_engine] [--first b0_nse_engine]
-                           [--second c0_nse_engine] [--second-netlist]
-                           --clock PORT ... [--domain PORT=OUT,OUT ...]
-                           [--settle-ns NS] [--skip OUT ...]
+                           [--second c0_nse_engine] [--names b0,c0]
+                           [--second-netlist] --clock PORT ...
+                           [--domain PORT=OUT,OUT ...] [--settle-ns NS]
+                           [--skip OUT ...] [--tie IN[BIT]=VALUE ...]
 
 --ports names the RTL file whose module gives the ports and parameters;
 each --same-ports file (the other revision's RTL, or a netlist) must declare
@@ -17,7 +18,9 @@ the same ports with the same directions and widths, or the script fails.
 netlist has none) and stops the run if a parameter is set away from its
 default. --skip leaves an output out of the comparison (a netlist's scan
 outputs, which the RTL ties off); every skipped output is named in the
-wrapper's final line.
+wrapper's final line. --tie drives one bit of an input to a constant in both
+copies (a bit that only the second revision reads); each tied bit is named in
+the final line too. --names gives the two copies' names in the messages.
 
 Samples: in an always block at the rising edge of each clock, so that the
 values read are those before the edge (the flops of both copies update later
@@ -98,7 +101,12 @@ def main():
     parser.add_argument("--settle-ns", type=float, default=0.0)
     parser.add_argument("--skip", action="append", default=[])
     parser.add_argument("--power-up-unknown", action="store_true")
+    parser.add_argument("--tie", action="append", default=[])
+    parser.add_argument("--names", default="b0,c0")
     args = parser.parse_args()
+    first_name, _, second_name = args.names.partition(",")
+    if not first_name or not second_name:
+        sys.exit(f"lockstep_wrapper: FAIL --names needs two names, not '{args.names}'")
 
     ports, parameters = ports_of(args.ports, args.module)
     for other in args.same_ports:
@@ -134,6 +142,22 @@ def main():
             sys.exit(f"lockstep_wrapper: FAIL outputs without a clock domain, needed for --settle-ns: {lacking}")
     if not compared:
         sys.exit("lockstep_wrapper: FAIL no output left to compare")
+    inputs = {port: width for direction, width, port in ports if direction == "input"}
+    ties = {}
+    for item in args.tie:
+        found = re.fullmatch(r"([A-Za-z_]\w*)\[(\d+)\]=([01])", item)
+        if not found:
+            sys.exit(f"lockstep_wrapper: FAIL cannot read the tie '{item}' (wanted PORT[BIT]=0 or 1)")
+        port, bit, value = found.group(1), int(found.group(2)), found.group(3)
+        if port not in inputs:
+            sys.exit(f"lockstep_wrapper: FAIL tied port {port} is not an input")
+        bounds = re.fullmatch(r"\[(\d+):(\d+)\]", inputs[port])
+        if not bounds:
+            sys.exit(f"lockstep_wrapper: FAIL tied port {port} has no numeric range ({inputs[port] or 'one bit'})")
+        high, low = int(bounds.group(1)), int(bounds.group(2))
+        if not low <= bit <= high or high < low:
+            sys.exit(f"lockstep_wrapper: FAIL bit {bit} is outside {port}{inputs[port]}")
+        ties.setdefault(port, {})[bit] = value
 
     lines = []
     emit = lines.append
@@ -151,6 +175,27 @@ def main():
     for width, port in outputs:
         emit(f"    wire {width + ' ' if width else ''}first_{port}, second_{port};")
     emit("")
+    for port, bits in ties.items():
+        high, low = [int(number) for number in re.findall(r"\d+", inputs[port])]
+        pieces = []
+
+        def kept(top, bottom):
+            if top > bottom:
+                pieces.append(f"{port}[{top}:{bottom}]")
+            elif top == bottom:
+                pieces.append(f"{port}[{top}]")
+
+        run_start = high
+        for bit in range(high, low - 1, -1):
+            if bit in bits:
+                kept(run_start, bit + 1)
+                pieces.append(f"1'b{bits[bit]}")
+                run_start = bit - 1
+        kept(run_start, low)
+        named = ", ".join(f"{port}[{bit}]" for bit in sorted(bits, reverse=True))
+        emit(f"    // {named} tied in both copies")
+        emit(f"    wire {inputs[port]} tied_{port} = {{{', '.join(pieces)}}};")
+        emit("")
 
     def instance(module, label, prefix, with_parameters):
         passing = ""
@@ -158,7 +203,7 @@ def main():
             passing = " #(" + ", ".join(f".{name}({name})" for name in parameters) + ")"
         connections = []
         for direction, _, port in ports:
-            signal = f"{prefix}_{port}" if direction == "output" else port
+            signal = f"{prefix}_{port}" if direction == "output" else f"tied_{port}" if port in ties else port
             connections.append(f"        .{port}({signal})")
         emit(f"    {module}{passing} {label} (")
         emit(",\n".join(connections))
@@ -203,7 +248,8 @@ def main():
     emit("        if (mismatches == 1)")
     emit("            first_mismatch = $sformatf(\"%0.3f ns %s (%s cycle %0d)\", $realtime, port, clock, cycle);")
     emit("        if (mismatches <= report_limit) begin")
-    emit("            $display(\"LOCKSTEP FAIL %0.3f ns %s b0=%s c0=%s (before %s rising edge %0d)\", $realtime, port, first,")
+    emit(f"            $display(\"LOCKSTEP FAIL %0.3f ns %s {first_name}=%s {second_name}=%s (before %s rising edge %0d)\", "
+         "$realtime, port, first,")
     emit("                     second, clock, cycle);")
     emit("            $error(\"lockstep mismatch\");")
     emit("        end")
@@ -234,6 +280,11 @@ def main():
     counts = ", ".join(f"{clock} %0d" for clock in args.clock)
     count_args = ", ".join(f"cycles_{clock}" for clock in args.clock)
     skipped = ",".join(args.skip) if args.skip else "none"
+    tied = ""
+    if ties:
+        tied = "; inputs tied in both: " + ",".join(f"{port}[{bit}]={value}" for port, bits in ties.items()
+                                                    for bit, value in sorted(bits.items(), reverse=True))
+    second_label = second_name.upper()
     emit("    final begin")
     emit(f"        if (mismatches != 0)")
     emit(f"            $display(\"LOCKSTEP FAIL %0d mismatches in %0d cycles compared, the first at %s\", mismatches,")
@@ -247,8 +298,8 @@ def main():
             emit(f"            $display(\"LOCKSTEP FAIL {port} of the second engine never left the unknown state\");")
     emit("        else")
     emit(f"            $display(\"LOCKSTEP PASS %0d cycles compared ({counts}; %0d output samples with an unknown bit "
-         f"in C0; %0d cross-domain samples within the settle time left out; %0d power-up samples with C0 unknown "
-         f"before its first known value left out; outputs not compared: {skipped})\",")
+         f"in {second_label}; %0d cross-domain samples within the settle time left out; %0d power-up samples with "
+         f"{second_label} unknown before its first known value left out; outputs not compared: {skipped}{tied})\",")
     emit(f"                     {total}, {count_args}, unknown_samples, skipped_samples, power_up_samples);")
     emit("    end")
     emit("")

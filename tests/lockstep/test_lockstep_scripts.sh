@@ -42,10 +42,26 @@ expect fault_absent 1 "no clock gate in .* has the enable 'count_enable'" "$PYTH
 cp "$here/twice.v" "$work/fault_twice.v"
 expect fault_twice 1 '2 clock gates in .* have the enable' "$PYTHON" "$scripts/lockstep_fault.py" "$work/fault_twice.v" en
 
+cp "$here/stuck.v" "$work/stuck_good.v"
+stuck() { "$PYTHON" "$scripts/lockstep_fault.py" --stuck-high 5 --clock clk "$@"; }
+expect stuck_good 0 'q forced to 1 for one cycle of clk, from its rising edge 5' stuck "$work/stuck_good.v" q
+expect stuck_good_text 0 'assign q = (a\[0\] & a\[1\]) | lockstep_fault_stuck;' cat "$work/stuck_good.v"
+expect stuck_again 1 'holds a planted fault already' stuck "$work/stuck_good.v" q
+cp "$here/good.v" "$work/stuck_absent.v"
+expect stuck_absent 1 'no assignment in .* drives q' stuck "$work/stuck_absent.v" q
+cp "$here/stuck.v" "$work/stuck_wide.v"
+expect stuck_wide 1 'wide in .* is declared \[1:0\], not one bit' stuck "$work/stuck_wide.v" wide
+expect stuck_clock 1 'the clock clk_core is not named' "$PYTHON" "$scripts/lockstep_fault.py" --stuck-high 5 \
+  --clock clk_core "$work/stuck_wide.v" q
+
 wrapper() { "$PYTHON" "$scripts/lockstep_wrapper.py" --module top --first b0_top --second c0_top --clock clk "$@"; }
 expect wrapper_good 0 '1 of 1 outputs compared' wrapper --ports "$here/good.v" --same-ports "$here/good.v" --out "$work/wrapper.sv"
 expect wrapper_ports 1 "differ from .* in \['d'\]" wrapper --ports "$here/good.v" --same-ports "$here/other_ports.v" --out "$work/wrapper_bad.sv"
 expect wrapper_domain 1 'outputs without a clock domain' wrapper --ports "$here/good.v" --settle-ns 0.1 --out "$work/wrapper_bad.sv"
+expect wrapper_tie 0 '2 of 2 outputs compared' wrapper --ports "$here/stuck.v" --tie 'a[2]=0' --out "$work/wrapper_tie.sv"
+expect wrapper_tie_text 0 'tied_a = {a\[3\], 1.b0, a\[1:0\]};' cat "$work/wrapper_tie.sv"
+expect wrapper_tie_output 1 'tied port q is not an input' wrapper --ports "$here/stuck.v" --tie 'q[0]=0' --out "$work/wrapper_bad.sv"
+expect wrapper_tie_range 1 'bit 4 is outside a\[3:0\]' wrapper --ports "$here/stuck.v" --tie 'a[4]=0' --out "$work/wrapper_bad.sv"
 
 runs() { "$PYTHON" "$scripts/lockstep_runs.py" --label test --logs "$work/runs" --runs "a b" --seeds 1 "$@"; }
 expect runs_pass 0 'PASS lockstep test: 2 of 2 runs passed' runs --command 'printf "BENCH PASS\nLOCKSTEP PASS 10 cycles compared\n"'
