@@ -699,7 +699,8 @@ draft limits were withdrawn and the plan corrected before C0's work starts.
        every cycle on every run and seed, resets included, repeated on C0's
        final netlist.
      - ``make lockstep-sim4``: 33 of 33 runs (eleven runs, seeds 1 to 3)
-       on C0's RTL; ``make lockstep-netlist``: 4 of 4 (workload and the three
+       on C0's RTL, and the twelfth run (late_accept), left out of its list
+       until 2026-12-25, 3 of 3 for seeds 1 to 3; ``make lockstep-netlist``: 4 of 4 (workload and the three
        reset runs) on C0-2's routed netlist; ``make lockstep-self-test``: a
        context gate's enable delayed by a cycle fails it. ``make
        gate-proof`` proves the gates against B0 by induction (record Power

@@ -451,7 +451,9 @@ cycle and still pass (design review, row W4). Three checks hold C0 to B0:
   (each copy's modules renamed by ``scripts/lockstep_rename.py``), drives both
   with the same inputs and the testbench from C0, and compares every output
   port just before each rising edge of either clock, in four states. Every
-  run of the testbench runs for seeds 1 to 3; the resets alone, in mid-traffic
+  run of the testbench runs for seeds 1 to 3 (late_accept, the twelfth, was
+  left out of the list until 2026-12-25, and passed for seeds 1 to 3 when it
+  was added); the resets alone, in mid-traffic
   and together are among them (core_reset, fabric_reset, both_resets). ``make
   lockstep`` runs the same in Verilator. ``make lockstep-netlist`` puts C0's
   routed netlist in place of its RTL for the workload and the three reset

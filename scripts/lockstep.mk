@@ -13,7 +13,8 @@
 # The simulator's command lines are in tools/lockstep.mk.
 
 LOCKSTEP_DIR := $(BUILD)/lockstep
-LOCKSTEP_RUNS ?= workload saturate stream_offsets radius corrupt ahb core_reset fabric_reset both_resets config backpressure
+LOCKSTEP_RUNS ?= workload saturate stream_offsets radius corrupt ahb core_reset fabric_reset both_resets config backpressure \
+	late_accept
 LOCKSTEP_SEEDS ?= 1 2 3
 LOCKSTEP_SIM4_SEEDS ?= $(LOCKSTEP_SEEDS)
 LOCKSTEP_JOBS ?= 6
