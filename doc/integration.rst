@@ -191,9 +191,9 @@ are spread over the block for metal-only changes.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions into ``build/handoff/a0``
-and ``build/handoff/b0``, and those of the speed grade 1066 into
-``build/handoff/g1066`` (section Speed grade 1066). They are built, not
+``make handoff`` builds the views of every level into a folder of its own
+under ``build/handoff``: ``a0``, ``b0``, ``g1066`` (section Speed grade 1066),
+``c0`` and ``c1`` (sections Revision C0 and Revision C1). They are built, not
 committed. The figures below are from the hand-off of the release run (record
 Release 1.0).
 
@@ -226,8 +226,9 @@ Release 1.0).
        is nearest the mean arrival of its clock at both corners
        (``-reference_pin``), as the project's constraints define the port
        budgets. The driving cells are named without a corner's library.
-   * - ``gds_xor.txt`` (B0 only)
-     - The XOR of the A0 and B0 GDS, layer by layer.
+   * - ``gds_xor.txt`` (B0 and C1 only)
+     - The XOR of B0's GDS against A0's, or of C1's against C0's, layer by
+       layer.
 
 Every view is read back after it is written: pins against the netlist's
 ports, the same arcs at both corners, every output faster at the fast corner,
@@ -413,3 +414,52 @@ to 195.6 ps (+35.9 ps); an input's hold time +43.2 ps at ``ahb_hsize``
 again with C0's before C0 takes A0's place. The hand-off views passed their
 checks, and C0's hand-off constraints gave the same 1,696 port paths with
 the project's slack as its own constraints in both modes.
+
+Revision C1
+===========
+
+Revision C1 (``nse_engine_c1``) is C0 with the query hold (specification,
+section Revision C1), made in metal on C0's final database. It keeps C0's
+outline, pins and their order, the placement of every cell, the clock tree
+and the power grid, so its abstract is C0's and it drops into C0's place. Its
+GDS differs from C0's in metal and vias on M2 to M7 and V1 to V6 only
+(``make check-c1-xor`` and ``gds_xor.txt`` of its hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - C0
+     - C1
+   * - ``CONFIG`` bit 23
+     - reads 0, writes ignored
+     - ``QUERY_HOLD``, read and write
+   * - ``STATUS`` bit 3
+     - reads 0
+     - ``HELD``, read only
+   * - ``query_ready``
+     - as B0
+     - also 0 while the core's copy of ``QUERY_HOLD`` is 1
+   * - Input ``ahb_hwdata[23]``
+     - unread
+     - read, through a spare buffer
+   * - Functional constraints
+     - A0's and ``nse_engine_c0_func.sdc``
+     - the same
+
+With ``QUERY_HOLD`` never written 1, C1 behaves as C0 at every port in every
+cycle, so a host that does not use the hold sees no difference. To change the
+window or the cap while the query source keeps running, the host follows the
+sequence of the interface description (section ``CONFIG``): set the hold,
+wait for ``HELD``, write the new values, read ``STATUS`` once, release the
+hold. Tree loads are not held. After a fabric reset alone the hold is
+released within two configuration copies.
+
+``make handoff-c1`` writes C1's views into ``build/handoff/c1`` under the
+same names, with C0's constraints, and adds the XOR of its GDS against C0's.
+In the working build of 2026-12-25 (layout C1-1, record Revision C1) the
+views passed their checks, and the hand-off constraints gave 1,698 port paths
+with the project's slack in both modes, two more than C0's, since
+``ahb_hwdata[23]`` now reaches a register.
+

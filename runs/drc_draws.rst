@@ -19,6 +19,13 @@ CONFIG -j 6 --only drc --seed N --out build/signoff/drc_seeds/REV_seedN``
   seed after another with ``-j 4`` at low priority beside other runs, as
   ``--out build/signoff/drc_seeds/g6_seedN`` (16 to 27 minutes each); record
   IR drop at the bump offsets.
+- C0: layout C0-2, the layout of release 1.3 (DEF ``4fea42f1...``, GDS
+  ``b67247d8...``), in the working build on 2026-12-25 from 04:34 UTC, two
+  seeds at a time with ``-j 4`` at low priority, as ``--out
+  build/signoff/drc_seeds/c0_seedN`` (14 minutes each);
+- C1: layout C1-1, the change of C0-2 (DEF ``3d8221f2...``, GDS
+  ``ec2caf6f...``), likewise from 05:06 UTC beside a sign-off run of C1's
+  layout checks (16 to 20 minutes each); record Revision C1.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +116,53 @@ CONFIG -j 6 --only drc --seed N --out build/signoff/drc_seeds/REV_seedN``
      - PASS
      - 0
      - 58,372
+   * - C0
+     - 1
+     - PASS
+     - 0
+     - 54,842
+   * - C0
+     - 2
+     - PASS
+     - 0
+     - 57,027
+   * - C0
+     - 3
+     - PASS
+     - 0
+     - 57,446
+   * - C0
+     - 4
+     - PASS
+     - 0
+     - 56,361
+   * - C1
+     - 1
+     - PASS
+     - 0
+     - 54,850
+   * - C1
+     - 2
+     - PASS
+     - 0
+     - 57,038
+   * - C1
+     - 3
+     - PASS
+     - 0
+     - 57,453
+   * - C1
+     - 4
+     - PASS
+     - 0
+     - 56,370
 
 Every draw passed: in each, the GDS held every wire, via, pin and cell of
 the database, and the deck's 258 rules found no violation in the 95 windows
 judged. Together with the sign-off runs' own draws, the release run's for A0
 and B0 and run G-3's for the grade, that is five draws of 95 windows on each
-layout; G-6's fifth draw is that of release 1.2's sign-off run. The draws are made independently, so they may overlap: five draws of
+layout; G-6's fifth draw is that of release 1.2's sign-off run. C0's fifth draw is that of release 1.3's sign-off run; C1's is
+that of its own sign-off run (record Revision C1). The draws are made independently, so they may overlap: five draws of
 95 windows could cover the 475 windows once each only if no two shared a
 window, so windows that no draw picked are to be expected, and those were not
 run. No count of the distinct windows covered was made.
