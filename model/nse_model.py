@@ -3,7 +3,8 @@
 
 Builds trees, writes load and query beats, walks queries through the radius
 controller and gives the exact result beats and test counts.  The estimate
-command gives the cycle figure of the lane issue policy.
+command gives the cycle figure of the lane issue policy, and the hold command
+traces revision C1's query hold on an idle engine, cycle by cycle.
 """
 
 import argparse
@@ -299,6 +300,61 @@ def radius_for(tree, query, neighbors):
     return math.isqrt(d - 1) + 1 if d else 0
 
 
+# query hold (revision C1)
+
+class QueryHold:
+    """The core's copy of QUERY_HOLD, the gate on query_ready and HELD, one core cycle a step.
+
+    A step gets the copy of the next cycle, whether the dispatch would raise query_ready in
+    the next cycle without the hold, whether a context is busy in this cycle and whether the
+    core is in reset.  It gives query_ready and HELD of the next cycle."""
+
+    def __init__(self, late=False):
+        self.late = late
+        self.copy = 0
+        self.ready = [0, 0, 0]
+        self.held = 0
+
+    def step(self, copy_next, ready_unheld, busy, reset=False):
+        drained = not busy and not self.ready[0] and not self.ready[1] and not (self.late and self.ready[2])
+        self.held = int(not reset and self.copy and drained and copy_next)
+        self.ready = [int(ready_unheld and not self.copy)] + self.ready[:2]
+        self.copy = copy_next
+        return self.ready[0], self.held
+
+
+def hold_trace(late, rise=4, fall=14, cycles=20):
+    """An idle engine whose query_ready is 1 but for the hold, with the copy at 1 from
+    cycle rise to cycle fall - 1."""
+    hold = QueryHold(late)
+    rows = [(0, 0, 1, 0)]
+    for cycle in range(cycles - 1):
+        copy_next = int(rise <= cycle + 1 < fall)
+        ready, held = hold.step(copy_next, True, False)
+        rows.append((cycle + 1, copy_next, ready, held))
+    return rows
+
+
+def command_hold(arguments):
+    for late in (False, True):
+        rows = hold_trace(late, arguments.rise, arguments.fall, max(arguments.cycles, arguments.fall + 2))
+        print("%s acceptance, copy 1 from cycle %d to %d" % ("late" if late else "same-cycle", arguments.rise,
+                                                              arguments.fall - 1))
+        print("cycle copy query_ready HELD")
+        for cycle, copy, ready, held in rows:
+            print("%5d %4d %11d %4d" % (cycle, copy, ready, held))
+        held = [cycle for cycle, _, _, held in rows if held]
+        closed = min(cycle for cycle, _, ready, _ in rows if cycle > arguments.rise and not ready)
+        reopened = min(cycle for cycle, _, ready, _ in rows if cycle >= arguments.fall and ready)
+        print("query_ready 0 from the cycle after the copy rises, back in the cycle after it falls: %s"
+              % ("yes" if (closed, reopened) == (arguments.rise + 1, arguments.fall + 1) else "no"))
+        if held:
+            print("HELD from %d cycles after the copy rises to the cycle before it falls: %s"
+                  % (held[0] - arguments.rise, "yes" if held[-1] == arguments.fall - 1 else "no"))
+        else:
+            print("HELD stays 0, since the copy falls before the drain condition has held")
+
+
 # beats
 
 def node_record(node):
@@ -539,6 +595,12 @@ def main():
     estimate_parser.add_argument("--tree-seed", type=int, default=101)
     estimate_parser.add_argument("--seed", type=int, default=1)
     estimate_parser.set_defaults(handler=command_estimate)
+
+    hold_parser = commands.add_parser("hold", help="cycle trace of the query hold on an idle engine")
+    hold_parser.add_argument("--rise", type=int, default=4)
+    hold_parser.add_argument("--fall", type=int, default=14)
+    hold_parser.add_argument("--cycles", type=int, default=20)
+    hold_parser.set_defaults(handler=command_hold)
 
     query_parser = commands.add_parser("query", help="one query on a uniform tree")
     query_parser.add_argument("x", type=int)
