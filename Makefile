@@ -43,7 +43,7 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# continuous integration, in three lanes: function checks and the survivor proofs, beside synthesis through global
+# continuous integration, in four lanes: function checks and the survivor proofs, beside synthesis through global
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets, the B0 patches applied to a copy, the speed
 # grade 1066 synthesized and placed with its constraints on the placed layout,
@@ -56,9 +56,13 @@ CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066
 # RTLs on every run and seed with its self-test, and C0 synthesized and placed
 # with its constraints on the placed layout
 CI_C0_STEPS ?= c0-tree gate-proof gate-proof-fault lockstep-sim4 lockstep-self-test c0-synth c0-place c0-signoff-early
+# revision C1: its patches, its testbench runs on its RTL, and the lockstep of
+# C0's and C1's RTL on every inherited run and seed with its self-test. The
+# gate count needs C0's routed database, which CI does not build.
+CI_C1_STEPS ?= c1-tree c1-sim lockstep-c1-sim4 lockstep-c1-self-test
 
 ci:
-	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_C0_STEPS)"
+	scripts/ci.sh "$(CI_FUNCTION_STEPS)" "$(CI_LAYOUT_STEPS)" "$(CI_C0_STEPS)" "$(CI_C1_STEPS)"
 
 .PHONY: signoff
 
