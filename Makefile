@@ -82,8 +82,9 @@ SIGNOFF_LEVEL_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CHAINS := c0 g1066 a0 c1 b0
 SIGNOFF_CHAIN_DIR := build/signoff/chains
-# each sign-off run's peak memory and time, into its chain's log
-SIGNOFF_MEASURE = /usr/bin/time -f "sign-off run of $(1): peak memory %M kB, %e s"
+# each sign-off run's peak memory, summed over its processes, and its time,
+# into its chain's log
+SIGNOFF_MEASURE = sh scripts/peak_memory.sh "sign-off run of $(1)"
 signoff_chain_a0 = $(call SIGNOFF_MEASURE,a0) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_ARGS) \
 	--out build/signoff/nse_engine || status=1; \
 	$(MAKE) --no-print-directory check || status=1
