@@ -842,6 +842,61 @@ corrected for every row before the RTL patches were written.
        the lane's miter, which holds each held register equal whenever it is
        read.
 
+Review of revision C1's plan
+============================
+
+The plan for revision C1 (architecture, section Revision C1) was worked
+through both acceptance rules, the drain and the load, each reset alone and
+together, and the metal-change budget, with the existing interface,
+specification, RTL and patches. No fault was found in the hold's protocol;
+the estimate was about 11 gates and 2 flops for the hold and about 5 gates
+for ``HELD``. The plan was corrected for each row before the patches were
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 31 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The inherited register run writes ``CONFIG`` = 0xFFFF_FFFF and
+       expects the mask 0x007F_FFFF back, so C1 reads bit 23 back and holds
+       the stream; a lockstep of C0 against C1 with bit 23 never written
+       fails on its first seed.
+     - Medium
+     - C1's testbench patch widens the mask to bit 23 and releases the hold
+       after the all-ones write; the lockstep drives ``ahb_hwdata[23]`` to 0
+       in both engines, runs every inherited run and seed, and names the hold
+       phases that it leaves out.
+     - ``make lockstep-c1-sim4``: 36 of 36 (twelve runs, seeds 1 to 3);
+       without the tie the register run fails at the read-back. The ahb run
+       on C1 passes with the widened mask.
+   * - Q2
+     - A fabric reset shortly after a round's request: the holding register
+       has no reset, the core captures the old word with bit 23 at 1, and the
+       defaults arrive only with the second copy, so ``HELD`` can read 1 while
+       ``CONFIG`` reads 0.
+     - Low
+     - The specification says that the hold is released within two
+       configuration copies and that ``HELD`` can read 1 until then.
+     - C1's fabric_reset run: a fabric reset in each of 16 fabric cycles
+       after a round's request with the hold set, checked against the rule.
+   * - Q3
+     - The plan asked for the core's ``word[23]`` to be tie-driven in C0; it
+       loads from ``hold[23]`` at capture, and only ``hold[23]``'s input
+       loads 0. Wiring ``hold[23]`` straight to the core would be an
+       unsynchronized crossing.
+     - Low
+     - Precondition restated: ``hold[23]`` kept and loading 0, ``word[23]``
+       kept and loaded from it at capture, so the copy reuses the capture
+       path and its bound.
+     - C0's final netlist read before the patch (record Revision C1);
+       C1's sign-off crossings check passes with no constraint added.
+
 Results
 =======
 

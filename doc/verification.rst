@@ -536,3 +536,91 @@ chains only.
 The scripts the checks rest on have their own tests: the lockstep's renamer,
 wrapper generator and verdicts (``make lockstep-script-tests``), and the
 rewrite of the gates, which refuses a gated clock that it cannot rewrite.
+
+Revision C1
+===========
+
+C1's RTL and testbench are C0's with the patches of ``c1/`` (``make
+c1-tree``). The testbench patch was written from the specification's section
+Revision C1, apart from the RTL patches. Its checks are phases appended to
+five inherited runs, so the bench keeps its twelve runs and each run behaves
+as C0's up to its C1 phase.
+
+Two monitors work in every run. One follows ``CONFIG`` bit 23 on the bus and
+places the core's copy from ``query_ready``; ``query_ready`` must be 0 in
+each cycle after one with the copy at 1, and must stay 0 after a core reset
+while the fabric holds the bit. The other judges ``HELD`` in every
+``STATUS`` read by the specification's rule. The snapshot's cycle does not
+show at the ports, so ``HELD`` must match the rule in one cycle between the
+read's address phase and its completion, with a context counted as busy from
+the second to the twentieth cycle after its transfer and as free once its
+summary has left the port. A read of ``HELD`` at 1 also needs ``BUSY`` at 0,
+32 free contexts and ``CONFIG_RECEIVED``, and no query may be transferred
+after it while bit 23 stays 1. The reference model gives the rule cycle by
+cycle (``python3 model/nse_model.py hold``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - C1 phase
+   * - ahb
+     - Reads bit 23 back (mask 0x00FF_FFFF) and releases the all-ones write
+       (design review, Q1); ``QUERY_HOLD``'s read-back, its fabric reset, and
+       ``HELD`` unchanged by ``STATUS`` writes.
+   * - late_accept
+     - The hold set at six points of a burst under each acceptance rule, with
+       a late query in the cycle in which ``query_ready`` falls, and once at
+       the threshold.
+   * - config
+     - The host sequence twice with the source never stopped, each result
+       matching the model under the word in force when the query was
+       accepted; then the hold across three loads.
+   * - core_reset
+     - A core reset with the hold set, also with ``clk_fabric`` stopped, so
+       that the first copy brings the hold with ``CONFIG_RECEIVED``; the first
+       ``STATUS`` read swept across the first copy.
+   * - fabric_reset
+     - A fabric reset in mid-stream and in each of 16 fabric cycles after a
+       round's request (design review, Q2): ``CONFIG`` reads the default
+       first, ``query_ready`` returns within 1,000 ns, and a ``STATUS`` read
+       behind a write shows ``HELD`` at 0.
+
+All twelve runs passed on C1's RTL in the four-state simulator (``make
+c1-sim``) and in the sign-off command's bench (record Revision C1).
+
+Lockstep of C0 against C1 (``make lockstep-c1-sim4``, in CI). The wrapper of
+the C0 lockstep holds C0's and C1's RTL under C0's testbench and compares all
+eight outputs just before each rising edge of either clock, in four states,
+on all twelve runs for seeds 1 to 3. It drives ``ahb_hwdata[23]`` to 0 into
+both engines on every transfer: C1 reads that bit only on a ``CONFIG`` write
+and C0 never, so ``QUERY_HOLD`` stays 0, as the plan's "driven 0 on
+``CONFIG`` writes" asks. All 36 runs passed (5,732,254 cycles compared), and
+the same 36 in Verilator (``make lockstep-c1``, not in CI). ``make
+lockstep-c1-netlist`` puts C1's routed netlist in place of its RTL for the
+workload and the three reset runs, seed 1, with ``scan_out`` left out: 4 of 4
+passed on layout C1-1. Left out are C1's own hold phases of its testbench,
+which set ``QUERY_HOLD`` by design.
+
+``make lockstep-c1-self-test`` shows a copy of C1 whose copy of bit 23 is 1
+for one core cycle (edge 4,487 of the workload, seed 1) fail with the first
+difference at ``query_ready``, while the testbench alone passes; C1 against
+an identical copy of itself pass through the tie; and C1 without the tie fail
+at the ``CONFIG`` read-back of the register run. The fault's cycle was
+chosen on one probe of that run, so a change of the testbench's timing makes
+the self-test fail loudly rather than pass. The testbench checks
+``query_ready`` at the falling edge and stops at once, so a fault that it
+catches shows as a testbench failure before the lockstep compares; the
+runner counts the run as failed either way.
+
+``make check-c1`` runs the project's checks on C1's routed results: the
+spare count of each part (12 and 3, at most 30 each), the XOR against C0's
+GDS (metal and vias only), equivalence of the routed netlist with C1's RTL,
+the scan shift through all eight chains, the four-state reset of the final
+and synthesized netlists, and the layout check with the spare share given as
+a figure. C1's sign-off configuration plants three faults in copies of C1's
+results, and the sign-off command's fault check saw each fail: spare overuse
+(31 cells for ``HELD``), ``query_ready`` fed past the hold's gate
+(equivalence fails), and a cell moved by one site (the XOR fails outside
+metal).
