@@ -266,12 +266,25 @@ estimates.
      - 11,691
      - 180 (from the netlist)
      - Power recovery of C0
+   * - C1-1
+     - final
+     - +31.4
+     - 0
+     - +10.1
+     - incremental, none reported
+     - 0
+     - 11,691
+     - 19 on 4 threads (from C0's database)
+     - Revision C1
 
 Runs C0-0 to C0-2 are revision C0 (``make c0-gds``, variant c0): C0-0 is B0's
 RTL laid out with C0's flow as a control, C0-1 carries C0's clock gates and
 C0-2 adds the power recovery of the routed ECO stage; C0-2 is the layout that
 ``make c0-gds`` builds. C0-1's reports were overwritten by C0-2's in the same
 folder; its figures are from its final report, read before that.
+
+C1-1 is revision C1 (``make c1-gds``, variant c1), the change script on
+C0-2's final database; its runtime is that of the script alone.
 
 Runs G-1 to G-3 are the speed grade 1066 (``make g1066-gds``, variant
 g1066), all from one netlist synthesized at 0.9375 ns: G-1 with A0's pin
@@ -298,6 +311,9 @@ final DEF equals G-6's byte for byte, and ``slewtrial_on`` with the case
 analysis of ``scan_en`` lifted and no by-name list (setup +19.2 ps, hold
 +10.1 ps in the flow's final report, no router violation). Their layouts
 were not kept.
+
+The layout that each release took of each level is listed in record
+Releases.
 
 The release run of commit 7bc6408 (record Release 1.3) rebuilt A0's, B0's
 and the grade's DEFs of release 1.2 and C0-2's DEF and GDS byte for byte.
