@@ -11,7 +11,7 @@ b0-route: $(B0_RESULTS)/6_final.def
 
 b0-gds: $(B0_RESULTS)/6_final.gds
 
-$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def flow/eco_b0.tcl
+$(B0_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def flow/eco_b0.tcl flow/eco_edits.tcl
 	rm -rf $(B0_RESULTS) $(B0_REPORTS) $(B0_LOGS)
 	mkdir -p $(B0_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(B0_RESULTS)/a0_final.odb

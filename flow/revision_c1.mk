@@ -45,7 +45,7 @@ c1-route: $(C1_RESULTS)/6_final.def
 
 c1-gds: $(C1_RESULTS)/6_final.gds
 
-$(C1_RESULTS)/6_1_fill.odb: $(C0_FINAL) flow/eco_c1.tcl
+$(C1_RESULTS)/6_1_fill.odb: $(C0_FINAL) flow/eco_c1.tcl flow/eco_edits.tcl
 	rm -rf $(C1_RESULTS) $(C1_REPORTS) $(C1_LOGS)
 	mkdir -p $(C1_RESULTS)
 	cp $(C0_RESULTS)/6_final.odb $(C1_RESULTS)/c0_final.odb
