@@ -284,7 +284,9 @@ C0-2 adds the power recovery of the routed ECO stage; C0-2 is the layout that
 folder; its figures are from its final report, read before that.
 
 C1-1 is revision C1 (``make c1-gds``, variant c1), the change script on
-C0-2's final database; its runtime is that of the script alone.
+C0-2's final database; its runtime is that of the script alone. C1's row of ``runs/signoff.csv`` was written by a recording run of the
+checks that give the recorded figures on C1-1, as C0's was (record
+Revision C1).
 
 Runs G-1 to G-3 are the speed grade 1066 (``make g1066-gds``, variant
 g1066), all from one netlist synthesized at 0.9375 ns: G-1 with A0's pin

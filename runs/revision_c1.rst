@@ -104,7 +104,10 @@ min beside CI) passed 30 checks and failed one: the record item, since
 
 A recording run of the checks that give the recorded figures (``--only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
---record``) then wrote C1's row, as C0's was written. A whole run with that
+--record``, 09:04 to 09:48 UTC) then wrote C1's 42 figures, as C0's were
+written. In that subset the goals check failed, since the frozen check that
+measures the cells added, removed, moved and resized was not in it; the
+whole run above had passed all eight goals. A whole run with that
 row in place was not made in this session, so C1 is not signed off; it is
 release 1.4's run to give.
 
