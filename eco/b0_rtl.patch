@@ -1,22 +1,24 @@
 diff --git a/rtl/nse_config_cdc.v b/rtl/nse_config_cdc.v
-index 00a19e9..893268a 100644
+index 00a19e9..932fd11 100644
 --- a/rtl/nse_config_cdc.v
 +++ b/rtl/nse_config_cdc.v
-@@ -4,7 +4,8 @@ module nse_config_cdc (
+@@ -4,7 +4,9 @@ module nse_config_cdc (
      input  [8:0] window_lo,
      input  [8:0] window_hi,
      input  [3:0] restart_cap,
 -    input  [1:0] clear_set,
 +    input        late_select,
++    input        late_written,
 +    input  [2:0] clear_set,
      input        word_written,
      output       write_pending,
  
-@@ -14,8 +15,10 @@ module nse_config_cdc (
+@@ -14,8 +16,11 @@ module nse_config_cdc (
      output [8:0] cfg_window_hi,
      output [3:0] cfg_restart_cap,
      output       cfg_received,
 +    output       cfg_late_select,
++    output       cfg_late_written,
      output       clear_bound,
 -    output       clear_overflow
 +    output       clear_overflow,
@@ -24,7 +26,7 @@ index 00a19e9..893268a 100644
  );
  
      localparam [31:0] DEFAULT_WORD = 32'h0030_883C;
-@@ -31,7 +34,7 @@ module nse_config_cdc (
+@@ -31,7 +36,7 @@ module nse_config_cdc (
      // holding register is reloaded, so that a core capture of a cut request still
      // sees a stable word
      reg  [7:0] settle;
@@ -33,7 +35,7 @@ index 00a19e9..893268a 100644
      reg        writes_waiting;
      reg        writes_sent;
  
-@@ -58,19 +61,19 @@ module nse_config_cdc (
+@@ -58,19 +63,19 @@ module nse_config_cdc (
      always @(posedge clk_fabric) begin
          if (rst_fabric) begin
              request <= 1'b0;
@@ -52,35 +54,38 @@ index 00a19e9..893268a 100644
      always @(posedge clk_fabric) begin
          if (load_hold)
 -            hold <= {5'd0, 1'b0, clears_waiting, 2'b00, restart_cap, window_hi, window_lo};
-+            hold <= {5'd0, clears_waiting, 1'b0, late_select, restart_cap, window_hi, window_lo};
++            hold <= {4'd0, late_written, clears_waiting, 1'b0, late_select, restart_cap, window_hi, window_lo};
      end
  
      // a write is pending until a round loaded after it has been acknowledged
-@@ -127,7 +130,11 @@ module nse_config_cdc (
+@@ -127,7 +132,13 @@ module nse_config_cdc (
      assign cfg_window_hi = word[17:9];
      assign cfg_restart_cap = word[21:18];
      assign cfg_received = received;
 +    // bit 22 as the word takes it at this edge, so that the dispatch can take the
 +    // first copy since a core reset in the same cycle as the word
 +    assign cfg_late_select = rst_core ? DEFAULT_WORD[22] : capture ? hold[22] : word[22];
++    // bit 27: the word's bit 22 comes from a CONFIG write since the fabric reset
++    assign cfg_late_written = rst_core ? DEFAULT_WORD[27] : capture ? hold[27] : word[27];
      assign clear_bound = captured && word[24];
      assign clear_overflow = captured && word[25];
 +    assign clear_cap = captured && word[26];
  
  endmodule
 diff --git a/rtl/nse_dispatch.v b/rtl/nse_dispatch.v
-index 8e67ae2..ae2528e 100644
+index 8e67ae2..e70d46b 100644
 --- a/rtl/nse_dispatch.v
 +++ b/rtl/nse_dispatch.v
-@@ -11,6 +11,7 @@ module nse_dispatch #(
+@@ -11,6 +11,8 @@ module nse_dispatch #(
      input  [79:0]                query_data,
      input                        load_valid,
      input                        config_received,
 +    input                        late_select,
++    input                        late_written,
      input  [NUM_LANES*8-1:0]     ctx_done,
  
      output reg                   query_ready,
-@@ -41,19 +42,36 @@ module nse_dispatch #(
+@@ -41,19 +43,38 @@ module nse_dispatch #(
      reg  [CONTEXTS-1:0] busy_q;
      reg  [CONTEXTS-1:0] choice;
  
@@ -93,16 +98,18 @@ index 8e67ae2..ae2528e 100644
 +        threshold <= 6'd2;
 +    end
 +
-+    // acceptance rule, changed only while loading or up to the first configuration
++    // acceptance rule, changed only while loading from a word that a CONFIG write
++    // has made since the fabric reset, or up to the first configuration
 +    // copy since the core reset, when no query can be taken under either rule. the
 +    // second case covers a load that ends before that copy arrives, and takes bit
-+    // 22 in the same cycle as the word. both registers settle to 0 during a core
-+    // reset through the reset of state, word and query_ready_seen.
++    // 22 in the same cycle as the word. a fabric reset alone leaves the rule as it
++    // is. both registers settle to 0 during a core reset through the reset of
++    // state, word and query_ready_seen.
 +    reg late_accept;
 +    reg query_ready_late;
 +
 +    always @(posedge clk) begin
-+        if (state == LOADING || !config_received)
++        if ((state == LOADING && late_written) || !config_received)
 +            late_accept <= late_select;
 +        query_ready_late <= query_ready_seen;
      end
@@ -121,7 +128,7 @@ index 8e67ae2..ae2528e 100644
  
      assign load_accept = load_valid && load_ready_seen;
  
-@@ -69,8 +87,9 @@ module nse_dispatch #(
+@@ -69,8 +90,9 @@ module nse_dispatch #(
  
      // stream owner
      // a query taken in this cycle or the one before is not yet in busy_q, so draining
@@ -134,51 +141,56 @@ index 8e67ae2..ae2528e 100644
      always @(*) begin
          state_next = state;
 diff --git a/rtl/nse_engine.v b/rtl/nse_engine.v
-index 04cfc94..f155ebc 100644
+index 04cfc94..805aa00 100644
 --- a/rtl/nse_engine.v
 +++ b/rtl/nse_engine.v
-@@ -82,7 +82,8 @@ module nse_engine #(
+@@ -82,7 +82,9 @@ module nse_engine #(
      wire [8:0]   fabric_window_lo;
      wire [8:0]   fabric_window_hi;
      wire [3:0]   fabric_restart_cap;
 -    wire [1:0]   clear_set;
 +    wire         fabric_late_select;
++    wire         fabric_late_written;
 +    wire [2:0]   clear_set;
      wire         word_written;
      wire         write_pending;
      wire         snapshot_start;
-@@ -94,8 +95,10 @@ module nse_engine #(
+@@ -94,8 +96,11 @@ module nse_engine #(
      wire [8:0]   cfg_window_hi;
      wire [3:0]   cfg_restart_cap;
      wire         cfg_received;
 +    wire         cfg_late_select;
++    wire         cfg_late_written;
      wire         clear_bound;
      wire         clear_overflow;
 +    wire         clear_cap;
      wire [31:0]  status_word;
      wire [255:0] counters;
      wire         carry_pending;
-@@ -116,6 +119,7 @@ module nse_engine #(
+@@ -116,6 +121,8 @@ module nse_engine #(
          .window_lo      (fabric_window_lo),
          .window_hi      (fabric_window_hi),
          .restart_cap    (fabric_restart_cap),
 +        .late_select    (fabric_late_select),
++        .late_written   (fabric_late_written),
          .clear_set      (clear_set),
          .word_written   (word_written),
          .write_pending  (write_pending),
-@@ -131,6 +135,7 @@ module nse_engine #(
+@@ -131,6 +138,8 @@ module nse_engine #(
          .window_lo       (fabric_window_lo),
          .window_hi       (fabric_window_hi),
          .restart_cap     (fabric_restart_cap),
 +        .late_select     (fabric_late_select),
++        .late_written    (fabric_late_written),
          .clear_set       (clear_set),
          .word_written    (word_written),
          .write_pending   (write_pending),
-@@ -140,8 +145,10 @@ module nse_engine #(
+@@ -140,8 +149,11 @@ module nse_engine #(
          .cfg_window_hi   (cfg_window_hi),
          .cfg_restart_cap (cfg_restart_cap),
          .cfg_received    (cfg_received),
 +        .cfg_late_select (cfg_late_select),
++        .cfg_late_written (cfg_late_written),
          .clear_bound     (clear_bound),
 -        .clear_overflow  (clear_overflow)
 +        .clear_overflow  (clear_overflow),
@@ -186,15 +198,16 @@ index 04cfc94..f155ebc 100644
      );
  
      nse_snapshot_cdc u_snapshot_cdc (
-@@ -179,6 +186,7 @@ module nse_engine #(
+@@ -179,6 +191,8 @@ module nse_engine #(
          .query_data       (query_data_q),
          .load_valid       (load_valid_q),
          .config_received  (cfg_received),
 +        .late_select      (cfg_late_select),
++        .late_written     (cfg_late_written),
          .ctx_done         (ctx_done),
          .query_ready      (query_ready),
          .load_ready       (load_ready),
-@@ -412,8 +420,10 @@ module nse_engine #(
+@@ -412,8 +426,10 @@ module nse_engine #(
          .rst             (rst_core),
          .error_bound     (|ev_error_bound),
          .error_overflow  (|ev_error_overflow),
@@ -206,29 +219,32 @@ index 04cfc94..f155ebc 100644
          .loading         (loading),
          .busy            (busy),
 diff --git a/rtl/nse_regport.v b/rtl/nse_regport.v
-index 9cad01c..a28568f 100644
+index 9cad01c..187a694 100644
 --- a/rtl/nse_regport.v
 +++ b/rtl/nse_regport.v
-@@ -20,7 +20,8 @@ module nse_regport (
+@@ -20,7 +20,9 @@ module nse_regport (
      output reg [8:0]   window_lo,
      output reg [8:0]   window_hi,
      output reg [3:0]   restart_cap,
 -    output     [1:0]   clear_set,
 +    output reg         late_select,
++    output reg         late_written,
 +    output     [2:0]   clear_set,
      output             word_written,
      input              write_pending,
  
-@@ -72,25 +73,27 @@ module nse_regport (
+@@ -72,25 +74,29 @@ module nse_regport (
              window_lo <= 9'd60;
              window_hi <= 9'd68;
              restart_cap <= 4'd12;
 +            late_select <= 1'b0;
++            late_written <= 1'b0;
          end else if (write_config) begin
              window_lo <= ahb_hwdata[8:0];
              window_hi <= ahb_hwdata[17:9];
              restart_cap <= ahb_hwdata[21:18];
 +            late_select <= ahb_hwdata[22];
++            late_written <= 1'b1;
          end
      end
  

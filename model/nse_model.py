@@ -275,7 +275,7 @@ def run_query(tree, query, h0, config=DEFAULT_CONFIG):
             above = True
             upper = h
             following = (lower + upper) >> 1 if below else max(h >> 1, 1)
-        if result.restarts == cap or following == h or (below and above and upper - lower <= 1):
+        if result.restarts >= cap or following == h or (below and above and upper - lower <= 1):
             result.cap = 1
             break
         result.restarts += 1

@@ -469,9 +469,22 @@ module nse_lane #(
     .restart_event    (radius_restart_event)
   );
 
-  // summary choice
-  wire [7:0] summary_pick = summary_request & (~summary_request + 8'd1);
+  // summary choice: waiting summaries are taken in turn, the lowest waiting
+  // context above the one taken last, else the lowest waiting context
+  reg  [2:0] summary_last;
+  wire [7:0] summary_after = summary_request & ~((8'd2 << summary_last) - 8'd1);
+  wire [7:0] summary_turn = (summary_after != 8'd0) ? summary_after : summary_request;
+  wire [7:0] summary_pick = summary_turn & (~summary_turn + 8'd1);
   wire       summary_go = summary_waiting & ~neighbor & (credits != 4'd0);
+  wire [2:0] summary_index = {|(summary_pick & 8'b1111_0000), |(summary_pick & 8'b1100_1100),
+                              |(summary_pick & 8'b1010_1010)};
+
+  always @(posedge clk) begin
+    if (rst)
+      summary_last <= 3'd7;
+    else if (summary_go)
+      summary_last <= summary_index;
+  end
 
   assign summary_taken = summary_pick & {8{summary_go}};
 

@@ -55,8 +55,13 @@ module nse_radius (
   reg [32:0] product;
   reg [3:0]  step;
 
-  // lowest requesting context
-  wire [7:0] pick = request & (~request + 8'd1);
+  // waiting contexts are served in turn: the lowest requesting context above
+  // the one served last, else the lowest requesting context, so that a waiting
+  // context is taken after at most the other seven
+  reg  [2:0] served_last;
+  wire [7:0] request_after = request & ~((8'd2 << served_last) - 8'd1);
+  wire [7:0] request_turn = (request_after != 8'd0) ? request_after : request;
+  wire [7:0] pick = request_turn & (~request_turn + 8'd1);
   wire [2:0] pick_index;
 
   assign pick_index[0] = |(pick & 8'b1010_1010);
@@ -73,16 +78,19 @@ module nse_radius (
   wire [15:0] halved = (h_q[15:1] == 15'd0) ? 16'd1 : {1'b0, h_q[15:1]};
   wire [15:0] bound_gap = upper_q - lower_q;
 
-  wire stop = (restarts_q == restart_cap) | (candidate == h_q) | (below_q & above_q & (bound_gap <= 16'd1));
+  wire stop = (restarts_q >= restart_cap) | (candidate == h_q) | (below_q & above_q & (bound_gap <= 16'd1));
 
   always @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      served_last <= 3'd7;
     end else begin
       case (state)
         IDLE: begin
-          if (request != 8'd0)
+          if (request != 8'd0) begin
             state <= DECIDE;
+            served_last <= pick_index;
+          end
         end
         DECIDE: begin
           if (init)
