@@ -40,6 +40,11 @@ export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# a layout after the first release keeps the released pins, placed at the
+# floorplan from the commands written from that release's final DEF, so that
+# every level drops into the same place at the top
+export FOOTPRINT_TCL = $(HOOK_DIR)pins_a0.tcl
+
 # registers are kept, and scan flops replace the plain ones before placement
 export PRE_FLOORPLAN_TCL = $(HOOK_DIR)keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(HOOK_DIR)scan_swap.tcl
@@ -80,5 +85,16 @@ export HOLD_SLACK_MARGIN = 10
 # hold is repaired again after the global route's repair, in the shift mode as
 # well. the stack macro has no layout, like the banks.
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)global_route_post.tcl
+
+# routed ECO stage: detailed routing can leave a hold path under the margin
+# that the global route's repair kept, so the routed database is mended again
+# to 10 ps at both corners in both modes, with slew kept 10% under its limit
+# and the scan enable tree counted as switching (flow/eco_hold.tcl)
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)eco_hold.tcl
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_RESIZE_FILE =
+export ECO_SLEW_SWITCHING_PORTS = scan_en
+export ECO_DONT_USE = 1
 export POST_FINAL_REPORT_TCL = $(HOOK_DIR)final_checks.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -6,13 +6,6 @@ ifneq ($(DESIGN_CONFIG),)
 include $(dir $(DESIGN_CONFIG))config.mk
 endif
 
-# pins: A0's, placed at the floorplan from the commands written from A0's
-# final DEF, so that the grade drops into A0's place at the top. A trial with
-# A0's pin regions alone moved 404 of 433 pins along their edges.
-ifneq ($(DESIGN_CONFIG),)
-export FOOTPRINT_TCL = $(HOOK_DIR)pins_a0.tcl
-endif
-
 # hold: detailed routing left a scan link in a lane's context 0.4 ps short of
 # hold at the fast corner after the global route's repair to 10 ps, so the
 # routed database gets a hold ECO (flow/eco_hold.tcl) to the same margin.

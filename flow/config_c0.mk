@@ -5,12 +5,6 @@ ifneq ($(DESIGN_CONFIG),)
 include $(dir $(DESIGN_CONFIG))config.mk
 endif
 
-# pins: A0's, placed at the floorplan from the commands written from A0's
-# final DEF, as the speed grade places them
-ifneq ($(DESIGN_CONFIG),)
-export FOOTPRINT_TCL = $(HOOK_DIR)pins_a0.tcl
-endif
-
 # routed ECO stage: hold to 10 ps at both corners in both modes, slew with
 # 10% of the limit kept. It takes the flow's dont-use list, which the detailed
 # routing step does not set, and counts the scan enable tree as switching, so

@@ -4,9 +4,9 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT_NAME ?= base
 FLOW_CONFIG ?= flow/config.mk
 # further files that a variant's settings read at the floorplan
-FLOW_FLOORPLAN_INPUTS ?=
+FLOW_FLOORPLAN_INPUTS ?= flow/pins_a0.tcl
 # and at detailed routing
-FLOW_ROUTE_INPUTS ?=
+FLOW_ROUTE_INPUTS ?= flow/eco_hold.tcl flow/eco_power.tcl flow/switching_cases.tcl
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/nse_engine/$(FLOW_VARIANT_NAME)
 NETLIST ?= build/synth/nse_engine.v
