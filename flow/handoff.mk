@@ -11,7 +11,13 @@ HANDOFF_SDC_BASE ?= nse_engine
 # the flow settings that the sessions read
 HANDOFF_CONFIG ?= flow/config.mk
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 handoff-c0 handoff-c1 check-xor
+# the top's M7 tracks over the block (integration notes, section M7
+# reservation), each to be open over its width and the M7 spacing either side
+HANDOFF_RESERVED_FIRST := 0.016
+HANDOFF_RESERVED_PERIOD := 0.192
+HANDOFF_RESERVED_CORRIDOR := 0.096
+
+.PHONY: handoff handoff-a0 handoff-b0 handoff-g1066 handoff-c0 handoff-c1 check-xor check-lef-obstructions
 
 # the revisions one after the other, to keep to the threads given
 .NOTPARALLEL: handoff
@@ -82,7 +88,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/nse_engine,.gds .v .lef _func.sdc _s
 	_slow.lib _fast.lib _slow.spef _fast.spef)
 
 .PHONY: handoff-views
-handoff-views: $(HANDOFF_WORK)/check.txt $(addprefix $(HANDOFF_WORK)/sdc_compare_,func.txt shift.txt) $(HANDOFF_EXTRA)
+handoff-views: $(HANDOFF_WORK)/check.txt $(HANDOFF_WORK)/obstructions.txt $(addprefix $(HANDOFF_WORK)/sdc_compare_,func.txt shift.txt) $(HANDOFF_EXTRA)
 
 # the project's constraints of a mode, and B0's own file in its functional mode
 handoff_sdc_sources = $(abspath constraints/$(HANDOFF_SDC_BASE)_$(1).sdc $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC_EXTRA)))
@@ -148,6 +154,15 @@ $(HANDOFF_OUT)/nse_engine.lef: $(HANDOFF_RESULTS)/6_final.gds flow/handoff_abstr
 	  HANDOFF_DB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) HANDOFF_LEF=$(abspath $@).tmp)
 	mv $@.tmp $@
 
+# the abstract's obstructions against the M7 reservation
+$(HANDOFF_WORK)/obstructions.txt: $(HANDOFF_OUT)/nse_engine.lef scripts/lef_obstructions.py
+	mkdir -p $(@D)
+	@$(HANDOFF_PYTHON) scripts/lef_obstructions.py $< --macro nse_engine --layers M1 M2 M3 M4 M5 M6 M7 \
+	  --reserved-layer M7 --first $(HANDOFF_RESERVED_FIRST) --period $(HANDOFF_RESERVED_PERIOD) \
+	  --corridor $(HANDOFF_RESERVED_CORRIDOR) > $@.tmp; status=$$?; cat $@.tmp; \
+	[ $$status -eq 0 ] || { echo "FAIL handoff $(HANDOFF_REVISION) obstructions"; exit 1; }
+	@mv $@.tmp $@
+
 # one session a corner, so that each model holds its own corner's delays
 $(HANDOFF_OUT)/nse_engine_%.lib $(HANDOFF_OUT)/nse_engine_%.spef: $(HANDOFF_RESULTS)/6_final.gds \
 		$(HANDOFF_MODEL_SDC) flow/handoff_views.tcl flow/config.mk
@@ -204,3 +219,7 @@ XOR_REPORT ?= $(HANDOFF_DIR)/work/gds_xor.txt
 check-xor:
 	mkdir -p $(dir $(XOR_REPORT))
 	$(call gds_xor,$(XOR_A),$(XOR_B),$(XOR_REPORT))
+
+# self-test of the obstruction check on small abstracts
+check-lef-obstructions:
+	PYTHON=$(HANDOFF_PYTHON) sh tests/lef_obstructions/test_lef_obstructions.sh
