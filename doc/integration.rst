@@ -23,9 +23,11 @@ of each tree is part of the block's Liberty view.
 In scan shift both clocks come from the tester at 100 MHz on a common edge, with
 ``scan_en`` at 1. In functional mode ``scan_en`` must be held at 0.
 
-Both clocks must run while their resets are asserted. ``clk_core`` must run for
-a ``STATUS`` read to complete, because the read waits for a snapshot from the
-core.
+Both clocks must run while their resets are asserted. Either clock may stop
+outside its reset. A ``STATUS`` read then waits until ``clk_core`` runs,
+because the read waits for a snapshot from the core. The other register
+accesses complete, and the streams and the configuration copy resume once the
+clock runs again.
 
 Resets
 ======
@@ -47,8 +49,8 @@ accepts queries. A load cut by a core reset is sent again from its first beat.
 Queries whose summary had not been transferred before the reset get none, and
 the host discards any neighbor beats it has already received for them. After a
 fabric reset the configuration returns to its defaults, in the fabric at once
-and in the core within two configuration rounds, so a host that uses other
-values writes ``CONFIG`` again.
+and in the core within two configuration rounds, except B0's acceptance rule
+(section Revisions), so a host that uses other values writes ``CONFIG`` again.
 
 Streams
 =======
@@ -281,11 +283,16 @@ V1 to V6).
 
 In B0 the host may select acceptance one cycle after ready, for the
 late-sampling DMA, through ``CONFIG`` bit 22. The default remains the
-same-cycle handshake. The core takes a change of the bit only while a tree
-load is in progress, so the host writes the bit, and reads ``STATUS``, before
-the last beat of the load that precedes the queries it governs. The port
-timing of the two revisions differs only where the change rerouted nets; the
-timing models of each revision give its own figures.
+same-cycle handshake. The core takes a change of the bit with the first
+configuration copy after a core reset, and otherwise only while a tree load is
+in progress and from a ``CONFIG`` write made since the last fabric reset, so the
+host writes the bit, and reads ``STATUS``, before the last beat of the load
+that precedes the queries it governs. A fabric reset alone never changes the
+core's rule, which stays as it was until ``CONFIG`` is written again and a load
+follows. A host recovering from a fabric reset writes ``CONFIG``, with bit 22
+as it wants it, and reads ``STATUS`` before the next load, as after power-up.
+The port timing of the two revisions differs only where the change rerouted
+nets; the timing models of each revision give its own figures.
 
 Speed grade 1066
 ================

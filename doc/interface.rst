@@ -383,14 +383,14 @@ Query stream
 * A tree load has ended with its last beat in an earlier cycle, and
   ``load_valid`` has not been 1 since, the previous cycle included.
 * The first configuration copy since the last core reset has completed.
-* At least one of the 32 contexts is free, counting every query transferred up
-  to the previous cycle as holding a context and every context released by the
-  previous cycle as free. The count is given in the specification, section
-  Dispatch and loading.
+* At least ``T`` of the 32 contexts are free, counting every query transferred
+  up to the previous cycle as holding a context and every context released by
+  the previous cycle as free. ``T`` is 1 in A0 and 2 in B0 and later revisions.
+  The count is given in the specification, section Dispatch and loading.
 * In C1, the core's copy of ``QUERY_HOLD`` was 0 in the previous cycle.
 
-With one context free and ``query_valid`` held at 1, a query is transferred and
-``query_ready`` is 0 in the next cycle, unless a context is released in the
+With ``T`` contexts free and ``query_valid`` held at 1, a query is transferred
+and ``query_ready`` is 0 in the next cycle, unless a context is released in the
 cycle of the transfer. No query is transferred without a free context.
 
 Every transferred query gets exactly one summary beat, unless a core reset
@@ -560,7 +560,8 @@ Results then match the reference model. Tree loads are not held. After a
 fabric reset alone the hold is released within two configuration copies, and
 ``HELD`` can read 1 until then; after a core reset alone a hold still set in
 the fabric is in force before the first query is accepted (see the
-specification, section Revision C1).
+specification, section Revision C1). A fabric reset during the sequence
+releases the hold, and the host then starts again from step 1.
 
 ``STATUS`` (0x008), read, write one to clear
 --------------------------------------------
@@ -729,7 +730,10 @@ Where requests meet
        summaries wait for free FIFO entries (8 per lane). With ``result_ready``
        held low, a context is freed only if its query's beats fit in its lane's
        free entries, so with queries of more than 8 beats exactly 32 queries
-       are accepted. Each beat then transferred may free a context.
+       are accepted in A0. B0 and later revisions accept 31 under the
+       same-cycle rule, and under the late rule 32 when the source offers a
+       query in the cycle after the 31st transfer and 31 otherwise. Each beat
+       then transferred may free a context.
    * - A ``CONFIG`` write and a configuration round in progress
      - The core receives either the old or the new word whole, never a mix. The
        new word arrives within two rounds.

@@ -291,11 +291,13 @@ The test ``n < lo`` is made before ``n > hi``, in the RTL and in the reference
 model. With an inverted window (``lo > hi``) no count is accepted, every count
 below ``lo`` is taken as below, and every other count as above.
 
-The controller stops with the cap flag when ``r`` equals the restart cap, when
-``h'`` equals ``h``, or when both flags are set and ``hu - hl <= 1``. The final
-walk then runs at the last walked ``h`` and emits every particle with
-``D <= h²``. Otherwise ``r`` is incremented, ``h`` takes ``h'`` and the walk
-restarts from the root.
+The controller stops with the cap flag when ``r`` has reached the restart cap
+(``r >= cap``), when ``h'`` equals ``h``, or when both flags are set and
+``hu - hl <= 1``. The final walk then runs at the last walked ``h`` and emits
+every particle with ``D <= h²``. Otherwise ``r`` is incremented, ``h`` takes
+``h'`` and the walk restarts from the root. ``r`` therefore never exceeds 15,
+and the summary's restart count equals the walks restarted, also when
+``CONFIG`` lowers the cap below the count of a running query.
 
 The length and both bounds are 16-bit values clamped at 65535 before squaring.
 The first restart doubles or halves ``h``, which is where the plan placed the
@@ -318,9 +320,12 @@ the cap. The summary's restart count shows which stop was taken.
 The summary gives the count of the final walk (equal to that of the last
 counting walk), the final ``h`` and ``r``.
 
-The controller takes a waiting context, lowest index first, in the cycle after
-its walk has ended or its query has been written. It reads the window in the
-next cycle and the restart cap in the cycle after that, so a configuration
+The controller takes a waiting context in the cycle after its walk has ended or
+its query has been written. Waiting contexts are taken in turn, the lowest
+waiting context above the one taken last, else the lowest waiting context
+(after a core reset the lowest first), so a waiting context is taken after at
+most the other seven contexts of its lane. The controller reads the window in
+the next cycle and the restart cap in the cycle after that, so a configuration
 change takes effect in every decision whose context the controller takes after
 the core has received it. The controller is busy with a context for 3 cycles
 when the count is accepted, 4 when it stops, 20 for a restart, which includes a
@@ -343,7 +348,9 @@ and the summary takes a credit in the first cycle that has a free credit and no
 neighbor beat being written. With the result stream flowing, a summary thus
 waits only for the neighbor beats of tests already in flight and for a FIFO
 entry to drain. Under back-pressure it waits as long as the FIFO is full.
-Several waiting summaries of one lane are taken lowest context first.
+Several waiting summaries of one lane are taken in turn, the lowest waiting
+context above the one taken last, else the lowest (after a core reset the lowest
+first).
 
 The result merge serves the lanes round-robin onto the 64-bit result stream, and
 ``result_valid`` and ``result_data`` come straight from flops. A query's
@@ -567,7 +574,10 @@ synthesis for B0.
      - Clear the stack-overflow sticky bit
    * - [26]
      - Spare, 0 (B0: clear the cap sticky bit)
-   * - [31:27]
+   * - [27]
+     - Spare, 0 (B0: the word comes from a ``CONFIG`` write since the last
+       fabric reset)
+   * - [31:28]
      - Spares, 0
 
 A write of one to ``STATUS`` bit 0 or 1 sets bit 24 or 25 for exactly one
@@ -693,7 +703,8 @@ on the synchronized handshake.
   in which it first sees the synchronized request. Its receive synchronizer and
   acknowledge logic work through a core reset, and its copy takes the word of
   the first round that completes after its reset. A ``CONFIG`` write reaches the
-  core within two rounds.
+  core within two rounds, and at the rated clocks a round takes at most 8
+  ``clk_fabric`` cycles (16 ns).
 * Snapshot. A ``STATUS`` read starts a round that takes the core status word and
   all eight counters in one core cycle and returns them to the fabric, while the
   read waits. The core loads the holding register in the cycle in which it sees
@@ -1088,12 +1099,15 @@ Query threshold and late acceptance
 
 ``CONFIG`` bit 22 (``LATE_ACCEPT``) is a fabric register, reset to 0 by a fabric
 reset, written and read back like the other ``CONFIG`` bits. It travels to the
-core as bit 22 of the configuration word. The core keeps its own copy. In
-every cycle in which the dispatch is in ``LOADING``, or the core has had no
-configuration copy since its reset, the copy takes bit 22 as the word takes it
-at the same edge, and otherwise it holds. A core reset returns it to 0 within
-the reset, through the reset of the dispatch state and of the configuration
-word.
+core as bit 22 of the configuration word. Bit 27 of the word is 1 in every
+word that the fabric loads after a ``CONFIG`` write made since the last fabric
+reset, and 0 otherwise. It is no register bit. The core keeps its own copy of
+bit 22, the acceptance rule. In every cycle in which the dispatch is in
+``LOADING`` and the word's bit 27 is 1, and in every cycle in which the core
+has had no configuration copy since its reset, the copy takes bit 22, both bits
+as the word takes them at the same edge. Otherwise it holds. A core reset
+returns it to 0 within the reset, through the reset of the dispatch state and of
+the configuration word.
 
 With the core's copy at 0 a query is transferred in cycle ``n`` when
 ``query_valid`` and ``query_ready`` are both 1 in cycle ``n``, as in A0. With it
@@ -1106,14 +1120,17 @@ force. At ``T`` = 2, every query that a late source can still send after
 late rule in the cycle before that too.
 
 A change of the rule takes effect only in ``LOADING``, when no query can be
-transferred under either rule. A fabric reset in mid-stream returns the fabric's
-bit 22 to 0, but the core keeps the late rule until the next load, so no query
-is lost or accepted twice. After a core reset, ``query_ready`` stays 0 until the
-first configuration copy has completed, and the core takes bit 22 with that
-copy, also when the load has ended before the copy arrives (with
-``clk_fabric`` stopped, for example), so it has the rule before it accepts a
-query. The host writes bit 22, and reads ``STATUS`` so that the write has
-reached the core, before the last beat of a load.
+transferred under either rule. A fabric reset alone returns the fabric's bit 22
+to 0 but never changes the core's rule, so no query is lost or accepted twice.
+The rule stays as it was until the host writes ``CONFIG`` again and a load
+follows. After a core reset, ``query_ready`` stays 0 until the first
+configuration copy has completed, and the core takes bit 22 with that copy,
+also when the load has ended before the copy arrives (with ``clk_fabric``
+stopped, for example), so it has the rule before it accepts a query. The host
+writes bit 22, and reads ``STATUS`` so that the write has reached the core,
+before the last beat of a load. A host recovering from a fabric reset writes
+``CONFIG``, with bit 22 as it wants it, and reads ``STATUS`` before the next
+load, as after power-up.
 
 Cap sticky bit
 --------------
