@@ -13,7 +13,7 @@ G1066_CONFIG := flow/config_1066.mk
 # the flow variant's name; a trial of a change may run under another
 G1066_VARIANT ?= g1066
 G1066_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT_NAME=$(G1066_VARIANT) FLOW_CONFIG=$(G1066_CONFIG) FLOW_FLOORPLAN_INPUTS=flow/pins_a0.tcl \
-	FLOW_ROUTE_INPUTS="flow/eco_hold.tcl flow/switching_cases.tcl flow/eco_resize_1066.txt" \
+	FLOW_ROUTE_INPUTS="flow/eco_hold.tcl flow/eco_power.tcl flow/switching_cases.tcl" \
 	NETLIST=$(G1066_NETLIST) CONSTRAINTS=$(G1066_FUNC_SDC) SHIFT_CONSTRAINTS=$(G1066_SHIFT_SDC)
 G1066_RESULTS := $(FLOW_WORK)/results/asap7/nse_engine/$(G1066_VARIANT)
 
