@@ -133,11 +133,12 @@ check-g1066-scan-enable-slew-faults:
 
 # the reference, read by the sign-off timer's own engine on a sign-off run's
 # layout and SS extraction (the grade's last full run by default; the
-# committed file is release 1.2's run); the run's worst slew pin must read as
-# its report gives it
+# committed file is run T-G-7, the timing checks alone on layout G-7), and the
+# drivers of the two slowest nets of the tree at SS; the run's worst slew pin
+# must read as its report gives it
 G1066_SLEW_RUN ?= build/signoff/nse_engine_1066
 G1066_SLEW_RUN_NAME ?= in build/signoff/nse_engine_1066
-G1066_SLEW_DRIVERS ?= rebuffer16259 rebuffer15829
+G1066_SLEW_DRIVERS ?= rebuffer15712 rebuffer15530
 G1066_SLEW_SDC ?= $(G1066_FUNC_SDC)
 G1066_SLEW_TARGET ?= g1066-scan-enable-slew-reference
 G1066_SLEW_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \

@@ -100,12 +100,12 @@ c0-signoff-early: c0-place
 C0_SLEW_REFERENCE := flow/scan_enable_slew_c0.txt
 C0_SLEW_VARIABLES = SLEW_LEVEL_RESULTS=$(C0_RESULTS) SLEW_LEVEL_LOGS=$(C0_LOGS) 'SLEW_LEVEL_FLOW=$(C0_FLOW)' \
 	SCAN_ENABLE_SLEW_REFERENCE=$(C0_SLEW_REFERENCE) SCAN_ENABLE_SLEW_REPORT=$(C0_REPORTS)/scan_enable_slew.txt
-# the reference: a sign-off run of C0 (the committed file: run T-C0-2, the
-# timing checks alone on layout C0-2), and the drivers of the two slowest
+# the reference: a sign-off run of C0 (the committed file: run T-C0-3, the
+# timing checks alone on layout C0-3), and the drivers of the two slowest
 # nets of the tree at SS
 C0_SLEW_RUN ?= build/signoff/nse_engine_c0
 C0_SLEW_RUN_NAME ?= in build/signoff/nse_engine_c0
-C0_SLEW_DRIVERS ?= rebuffer16116 rebuffer16185
+C0_SLEW_DRIVERS ?= rebuffer15910 rebuffer15841
 
 .PHONY: check-c0-scan-enable-slew c0-scan-enable-slew-reference
 
