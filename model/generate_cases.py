@@ -29,6 +29,18 @@ FULL_QUERIES = 8
 ISSUE_CHAIN_LENGTH = 64
 ISSUE_CHAIN_QUERIES = 32
 CARRY_QUERIES = 8
+RESTART_PARTICLES = 12
+RESTART_QUERIES = 256
+CUT_LEAVES = 8
+CUT_BUCKET = 100
+CUT_QUERY = (20000, 30000, 40000)
+CUT_NEAR = [(1, 1, 1), (2, 2, 0), (4, 3, 2), (10, 5, 3), (20, 15, 10), (40, 30, 20), (80, 60, 40), (150, 120, 80),
+            (300, 250, 150), (600, 500, 300), (1200, 1000, 600)]
+CUT_FAR = 2100
+CUT_WINDOW = (77, 74)
+CUT_CAPS = (11, 2, 3, 4, 5)
+LONG_LOAD_PARTICLES = 1000
+LEAF_STOP_QUERIES = 64
 
 
 def hex_line(value, bits):
@@ -388,6 +400,25 @@ def packed_tree(leaves):
     return order
 
 
+def cap_cut_tree(rnd):
+    """A root over eight leaves that cover the whole cube, so that every walk tests all their
+    particles: a few near CUT_QUERY, one per doubling of h up to 2048, and the rest beyond
+    CUT_FAR from it."""
+    center = (32768, 32768, 32768)
+    points = [tuple(q + d for q, d in zip(CUT_QUERY, offset)) for offset in CUT_NEAR]
+    while len(points) < CUT_LEAVES * CUT_BUCKET:
+        point = tuple(rnd.randrange(65536) for _ in range(3))
+        if model.particle_distance(point, CUT_QUERY) > CUT_FAR * CUT_FAR:
+            points.append(point)
+    rnd.shuffle(points)
+    particles = [p + (ident,) for p, ident in zip(points, model.unique_ids(rnd, len(points)))]
+    nodes = [model.Node(center, 0, child_mask=(1 << CUT_LEAVES) - 1, first_child=1)]
+    nodes += [model.Node(center, 0, bucket_address=CUT_BUCKET * i, bucket_count=CUT_BUCKET) for i in range(CUT_LEAVES)]
+    tree = model.Tree(nodes, particles)
+    tree.check_size()
+    return tree
+
+
 def full_queries(tree, rnd):
     """Points near the center whose h0 holds all particles."""
     queries = []
@@ -557,6 +588,42 @@ def generate(folder):
     results = writer.expect("counter_carry_open", root_leaf, queries, OPEN_WINDOW)
     if any((r.node_tests, r.particle_tests, r.restarts, r.cap, r.error) != (2, 0, 0, 0, None) for r in results):
         raise ValueError("counter_carry query not accepted at its first walk of one node")
+
+    # a root leaf of 12 particles, below every window, so that each query restarts until the cap
+    # or h = 65535 and holds its lane's radius controller for most of its time
+    rnd = random.Random(113)
+    points = model.uniform_points(rnd, RESTART_PARTICLES)
+    root_bucket = model.Tree([model.Node((32768, 32768, 32768), 0, bucket_count=RESTART_PARTICLES)], points)
+    writer.tree("root_bucket", root_bucket, model.load_beats(root_bucket, rnd, interleave=True))
+    queries = [(tuple(rnd.randrange(0, 65536) for _ in range(3)), rnd.randrange(1, 4001)) for _ in range(RESTART_QUERIES)]
+    writer.queries("restart_stream", queries, rnd)
+    results = writer.expect("restart_stream", root_bucket, queries, default)
+    if any(not r.cap or r.error is not None or r.restarts < 4 for r in results):
+        raise ValueError("restart_stream query that does not restart up to the cap or h = 65535")
+
+    # one query from h0 = 1 under an inverted window, every walk below it up to h = 2048, ended by
+    # each of the restart caps that a change of CONFIG in flight can give
+    rnd = random.Random(114)
+    cut = cap_cut_tree(rnd)
+    writer.tree("cap_cut", cut, model.load_beats(cut, rnd, interleave=True))
+    queries = [(CUT_QUERY, 1)]
+    writer.queries("cap_cut", queries, rnd)
+    for cap in CUT_CAPS:
+        results = writer.expect("cap_cut_%d" % cap, cut, queries,
+                                {"window_lo": CUT_WINDOW[0], "window_hi": CUT_WINDOW[1], "restart_cap": cap})
+        if (results[0].restarts, results[0].h, results[0].cap, results[0].count) != (cap, 1 << cap, 1, cap):
+            raise ValueError("cap_cut query not ended by its cap with one neighbor per doubling")
+
+    # a root leaf in a load of about 1,000 beats, whose particle records no walk reaches, and
+    # queries from h0 = 65535 that stop at their first walk under the default window
+    rnd = random.Random(115)
+    long_leaf = model.Tree([model.Node((32768, 32768, 32768), 0)], model.uniform_points(rnd, LONG_LOAD_PARTICLES))
+    writer.tree("root_leaf_long", long_leaf, model.load_beats(long_leaf, rnd, interleave=True))
+    queries = [(tuple(rnd.randrange(0, 65536) for _ in range(3)), model.H_MAX) for _ in range(LEAF_STOP_QUERIES)]
+    writer.queries("leaf_stop", queries, rnd)
+    results = writer.expect("leaf_stop", long_leaf, queries, default, boxes_hold_buckets=False)
+    if any((r.node_tests, r.particle_tests, r.restarts, r.cap, r.error) != (2, 0, 0, 1, None) for r in results):
+        raise ValueError("leaf_stop query not stopped at its first walk of one node")
 
     writer.write("contents.txt", writer.summary)
 
