@@ -271,7 +271,7 @@ V1 to V6).
      - ``CAP``, sticky, write one to clear
    * - Registers
      - 15,118
-     - the same cells, four spare flops and one spare status flop in use
+     - the same cells, five spare flops and one spare status flop in use
    * - Input ``ahb_hwdata[22]``
      - unread
      - read, through a spare buffer

@@ -1160,24 +1160,29 @@ Implementation
      - Loads of the threshold's own tie cells swapped
    * - Core copy of bit 22, ``query_ready`` one cycle later
      - 2 spare flops
-     - Spare group 14, ``clk_core``
+     - Spare group 13, ``clk_core``
    * - Transfer, acceptance and drain under the late rule
      - 9 spare gates
      - Spare group 13, beside the dispatch
    * - ``LATE_ACCEPT`` register, read-back and copy into the holding register
      - 1 spare flop, 7 spare gates
-     - Spare groups 12 (``clk_fabric``), 16 and 20 (input buffer of
-       ``ahb_hwdata[22]``)
+     - Spare groups 16 (``clk_fabric``), 17 and 20 (input buffer of
+       ``ahb_hwdata[22]`` and read-back)
+   * - Register of a ``CONFIG`` write since the fabric reset, and its copy
+       into bit 27 of the holding register
+     - 1 spare flop, 3 spare gates
+     - Spare group 17 (``clk_fabric``), beside the holding register
    * - Cap sticky bit
      - 6 spare gates, first spare status flop
-     - Spare group 13, beside the status register
+     - Spare groups 17 and 21, beside the status register and the lanes
    * - Waiting clear of bit 26 and its copy into the holding register
      - 1 spare flop, 5 spare gates
-     - Spare groups 12 and 16
+     - Spare groups 16 and 17
 
-The first change takes 19 spare cells and the second 12, counted from B0's
-netlist by ``make check-b0-spares``. Both changes keep their flops on the scan
-chains they were stitched into in A0.
+The change script picks each spare as the nearest free one of its kind to the
+cell that it serves. The first change takes 23 spare cells and the second 12,
+counted from B0's netlist by ``make check-b0-spares``. Both changes keep their
+flops on the scan chains they were stitched into in A0.
 
 Speed grade 1066
 ================
@@ -1422,15 +1427,16 @@ register, its read-back and its load into the holding register on
 Implementation
 --------------
 
-C0's final netlist (release 1.3) already holds what the change rewires:
+C0's final netlist already holds what the change rewires:
 ``hold[23]`` of the configuration holding register, kept, whose input loads
 0 with the rest of the word; ``word[23]`` of the core's configuration word,
 kept and loaded from ``hold[23]`` at every capture; the second spare status
 flop (status word bit 3), kept with its input on a tie cell; two free spare
-flops on ``clk_fabric`` in each of spare groups 12 and 13, beside the register
-port, on clock leaves that no gate drives; and free spare gates within 12 um of
-the ``query_ready`` flop and of the status flop. The change script picks each
-spare as the nearest free one of its kind to the cell that it serves.
+flops on ``clk_fabric`` in each of spare groups 16 and 17, group 16 beside the
+register port, on clock leaves that no gate drives; and free spare gates
+within 12 um of the ``query_ready`` flop and of the status flop. The change
+script picks each spare as the nearest free one of its kind to the cell that
+it serves.
 
 .. list-table::
    :header-rows: 1
@@ -1441,22 +1447,22 @@ spare as the nearest free one of its kind to the cell that it serves.
      - Spare groups
    * - ``QUERY_HOLD`` register, its reset and write
      - 1 spare flop, 4 spare gates
-     - 12 (``clk_fabric``)
+     - 16 (``clk_fabric``)
    * - Input buffer of ``ahb_hwdata[23]``
      - 1 spare gate
      - 20, beside the pin
    * - Read-back into read data bit 23
      - 3 spare gates
-     - 12
+     - 16
    * - Load of ``hold[23]`` from the register
      - 2 spare gates
-     - 13
+     - 17
    * - Gate on ``query_ready``'s input
      - 1 spare gate
-     - 09, beside the dispatch
+     - 13, beside the dispatch
    * - ``HELD``: next state of the status flop and its mask by the copy
      - 3 spare gates, the second spare status flop
-     - 12
+     - 16
 
 The hold takes 12 spare cells and ``HELD`` 3, counted from C1's netlist by
 ``make check-c1-spares``. The flop keeps its place on the scan chain it was

@@ -52,3 +52,63 @@ proc connect { inst_name pin net_name } {
   $net setDoNotTouch $kept
   lappend ::edits "$inst_name/$pin: [expr {$old eq "NULL" ? "-" : [$old getName]}] -> $net_name"
 }
+
+# a spare is free while every logic input sits on its group's tie-low net
+proc spare_free { inst } {
+  set name [$inst getName]
+  if { $name in $::spares_taken || ![regexp {^(spare_\d+)_} $name -> group] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { ![$iterm isInputSignal] || $pin in {CLK SE SI} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getName] ne "${group}_low" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc center { object } {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the nearest free spare of a kind (nand2, ao22, flop, ...) to an instance or
+# a port; a flop must also sit on a leaf of the given clock
+proc take_spare { kind anchor_name { clock "" } } {
+  set port [[ord::get_db_block] findBTerm $anchor_name]
+  if { $port ne "NULL" } {
+    lassign [center $port] x y
+  } else {
+    lassign [center [find_inst $anchor_name]] x y
+  }
+  set best {}
+  set best_distance {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![string match "spare_*_${kind}_*" $name] || [string match *_scan $name] || ![spare_free $inst] } {
+      continue
+    }
+    if { $clock ne "" && ![string match "*_$clock" [[[$inst findITerm CLK] getNet] getName]] } {
+      continue
+    }
+    lassign [center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if { $best eq "" || $distance < $best_distance || ($distance == $best_distance && $name < $best) } {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "eco: no free spare $kind near $anchor_name"
+  }
+  [find_inst $best] setDoNotTouch 0
+  lappend ::spares_taken $best
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "eco: %-18s for %-40s %6.1f um" $best $anchor_name [expr {double($best_distance) / $dbu}]]
+  return $best
+}
