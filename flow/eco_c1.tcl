@@ -16,76 +16,33 @@ source [file join [file dirname [info script]] eco_edits.tcl]
 set ::edits {}
 set ::spares_taken {}
 
-# a spare is free while every logic input sits on its group's tie-low net
-proc spare_free { inst } {
-  set name [$inst getName]
-  if { $name in $::spares_taken || ![regexp {^(spare_\d+)_} $name -> group] } {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if { ![$iterm isInputSignal] || $pin in {CLK SE SI} } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getName] ne "${group}_low" } {
-      return 0
-    }
-  }
-  return 1
-}
+# nets of C0 that the change reads, at pins of named registers where there
+# are any. the gates' names are those of layout C0-3 and change with every
+# synthesis
 
-proc center { inst } {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# the nearest free spare of a kind (nand2, ao22, flop, ...) to an instance;
-# a flop must also sit on a leaf of the given clock
-proc take_spare { kind anchor_name { clock "" } } {
-  lassign [center [find_inst $anchor_name]] x y
-  set best {}
-  set best_distance {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { ![string match "spare_*_${kind}_*" $name] || [string match *_scan $name] || ![spare_free $inst] } {
-      continue
-    }
-    if { $clock ne "" && ![string match "*_$clock" [[[$inst findITerm CLK] getNet] getName]] } {
-      continue
-    }
-    lassign [center $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if { $best eq "" || $distance < $best_distance || ($distance == $best_distance && $name < $best) } {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if { $best eq "" } {
-    error "eco: no free spare $kind near $anchor_name"
-  }
-  [find_inst $best] setDoNotTouch 0
-  lappend ::spares_taken $best
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  puts [format "eco: %-18s for %-40s %6.1f um" $best $anchor_name [expr {double($best_distance) / $dbu}]]
-  return $best
-}
-
-# nets of C0 that the change reads, each by a pin of C0's netlist
-set write_config [net_of _079166_ Y]
-set write_config_n [net_of _079167_ Y]
-set reset_fabric [net_of rebuffer18946 Y]
-set load_hold [net_of _074447_ Y]
-set hold_23_kept [net_of _090851_ Y]
-set config_address [net_of rebuffer20972 Y]
-set read_other [net_of remap21336 Y]
-set read_23 [net_of _113624_ Y]
-set ready_next [net_of _115025_ Y]
-set copy [net_of _074057_ Y]
+# data phase write to CONFIG, and its inverse
+set write_config [net_of _073123_ Y]
+set write_config_n [net_of _073124_ Y]
+# fabric reset, active high: the branch of its buffer tree nearest the spares
+set reset_fabric [net_of rebuffer19055 Y]
+# settle[7] and neither request nor synchronized acknowledge
+set load_hold [net_of _073763_ Y]
+set hold_23_kept [net_of {u_config_cdc.hold[23]$_DFF_P_} D]
+# address phase word 1, CONFIG
+set config_address [net_of _089246_ Y]
+# low while a read other than STATUS loads the read data, out of reset
+set read_other [net_of _089237_ Y]
+set read_23 [net_of {u_regport.ahb_hrdata[23]$_SDFFE_PP0P_} D]
+set ready_next [net_of {u_dispatch.query_ready$_DFF_P_} D]
+# word[23], the inverter on the flop's QN
+set copy [net_of _071047_ Y]
 set copy_n [net_of {u_config_cdc.word[23]$_DFF_P_} QN]
-set drained [net_of _101172_ Y]
-set reset_core [net_of rebuffer19043 Y]
-set held_q [net_of _078911_ Y]
+# the dispatch's drain condition
+set drained [net_of _099875_ Y]
+# core reset, active high: the branch of its buffer tree nearest the spares
+set reset_core [net_of rebuffer19102 Y]
+# spare_low[1] through its hold buffer
+set held_q [net_of {u_snapshot_cdc.hold[3]$_DFF_P_} D]
 
 # ahb_hwdata[23] had no load in C0, and may have no net
 set port [$block findBTerm {ahb_hwdata[23]}]
@@ -108,7 +65,7 @@ set flop [take_spare flop {u_regport.late_select$_SDFFE_PP0P_} clk_fabric]
 set hold_n [net_of $flop QN]
 
 # ahb_hwdata[23] had no load in C0; a spare buffer near its pin takes it
-set buffer [take_spare buf input15153]
+set buffer [take_spare buf {ahb_hwdata[23]}]
 connect $buffer A $hwdata_23
 connect $buffer Y c1_hold_hwdata_23
 
