@@ -32,7 +32,7 @@ GATE_PROOF_RADIUS_TIMEOUT ?= 900
 GATE_PROOF_RADIUS_DEPTH ?= 3
 # the controller's registers that the miter compares (made ports by expose)
 GATE_PROOF_RADIUS_REGS := state selected init h_q lower_q upper_q below_q above_q restarts_q count \
-	candidate final_q cap_q restart_q square_q product step
+	candidate final_q cap_q restart_q square_q product step served_last
 
 GATE_PROOF_MODULES ?= nse_lane_context nse_lane nse_lane_issue nse_bank_xbar nse_loader \
 	nse_result_merge nse_regport nse_dispatch nse_engine nse_radius

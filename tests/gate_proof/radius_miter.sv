@@ -33,7 +33,7 @@ module gate_proof_radius_miter (
   // internal registers, made output ports of the two controllers by the
   // proof's script (expose): their equalities strengthen the induction, and
   // are proven with the rest
-  wire [2:0]  b_state, c_state, b_selected, c_selected;
+  wire [2:0]  b_state, c_state, b_selected, c_selected, b_served_last, c_served_last;
   wire        b_init, c_init, b_below_q, c_below_q, b_above_q, c_above_q;
   wire [15:0] b_h_q, c_h_q, b_lower_q, c_lower_q, b_upper_q, c_upper_q, b_candidate, c_candidate;
   wire [3:0]  b_restarts_q, c_restarts_q, b_step, c_step;
@@ -55,7 +55,8 @@ module gate_proof_radius_miter (
     .state (b_state), .selected (b_selected), .init (b_init), .h_q (b_h_q), .lower_q (b_lower_q),
     .upper_q (b_upper_q), .below_q (b_below_q), .above_q (b_above_q), .restarts_q (b_restarts_q),
     .count (b_count), .candidate (b_candidate), .final_q (b_final_q), .cap_q (b_cap_q), .restart_q
-    (b_restart_q), .square_q (b_square_q), .product (b_product), .step (b_step)
+    (b_restart_q), .square_q (b_square_q), .product (b_product), .step (b_step),
+    .served_last (b_served_last)
   );
 
   gate_proof_radius_c0 u_c0 (
@@ -72,7 +73,8 @@ module gate_proof_radius_miter (
     .state (c_state), .selected (c_selected), .init (c_init), .h_q (c_h_q), .lower_q (c_lower_q),
     .upper_q (c_upper_q), .below_q (c_below_q), .above_q (c_above_q), .restarts_q (c_restarts_q),
     .count (c_count), .candidate (c_candidate), .final_q (c_final_q), .cap_q (c_cap_q), .restart_q
-    (c_restart_q), .square_q (c_square_q), .product (c_product), .step (c_step)
+    (c_restart_q), .square_q (c_square_q), .product (c_product), .step (c_step),
+    .served_last (c_served_last)
   );
 
   reg first = 1'b1;
@@ -87,6 +89,7 @@ module gate_proof_radius_miter (
       assert (b_write == c_write);
       assert (b_restart == c_restart);
       assert (b_state == c_state);
+      assert (b_served_last == c_served_last);
       // out of idle (3'd0), where C0 holds what B0 reloads, the working
       // registers agree; the candidate in check (3'd2); the flags, the
       // multiplier and its step in multiply (3'd3) and write (3'd4)
