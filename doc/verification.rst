@@ -102,7 +102,12 @@ Runs
        with a count of 1,024.
    * - backpressure
      - 64 queries on the clustered tree with ``result_ready`` at 40%, gaps in
-       the query stream and gaps between load beats.
+       the query stream and gaps between load beats. Then the service order:
+       256 summary-only queries with one result transfer every 25 cycles and
+       256 queries that restart to their stop on a root leaf of 12 particles,
+       each query held in every cycle to a wait bound from the lane's eight
+       contexts; and a cap of 11 cut to 2 at a query's third restart, whose
+       result must be the model's for a cap of 2 to 5.
 
 The sign-off bench lists eleven of these runs, and B0's testbench adds a
 twelfth, which is the most that the sign-off design check accepts. One more
@@ -354,8 +359,15 @@ level, on B0's synthesized and routed netlists.
      - A probe raises ``load_valid`` in one cycle and ``query_valid`` in the
        next, which only late acceptance takes. It runs before and after each
        load, after bit 22 is written while queries stream, after 8 fabric
-       resets in mid-stream (run fabric_reset), after the host writes the bit
-       again, and after a core reset (run core_reset).
+       resets in mid-stream and the load that follows them, where the rule
+       stays (run fabric_reset), after the host writes the bit again, and
+       after a core reset (run core_reset).
+   * - Fabric reset in a load
+     - Run late_accept ends with a load of 1,001 beats that a fabric reset
+       cuts 200 beats before its end, ``CONFIG`` and ``STATUS`` after it and
+       80 queries sampled late, then the same with the fabric reset in the
+       drain before a load; no result stream may stay silent for 2,000
+       cycles while queries are in flight.
    * - No query lost or taken twice
      - The result checks of every run (tags in flight, neighbors received
        once, the no-progress watchdog), with random bubbles and releases and

@@ -276,6 +276,46 @@ estimates.
      - 11,691
      - 19 on 4 threads (from C0's database)
      - Revision C1
+   * - 13
+     - final
+     - +37.8
+     - 0
+     - +10.3
+     - 68 over derated
+     - 0
+     - 11,635
+     - 121
+     - Design repairs
+   * - G-7
+     - final
+     - +16.7
+     - 0
+     - +10.1
+     - 94 over derated
+     - 0
+     - 11,739
+     - 161
+     - Design repairs
+   * - C0-3
+     - final
+     - +31.2
+     - 0
+     - +10.2
+     - 156 over derated
+     - 0
+     - 11,744
+     - 167
+     - Design repairs
+   * - C1-2
+     - final
+     - +20.3
+     - 0
+     - +10.2
+     - incremental, none reported
+     - 0
+     - 11,744
+     - 20 on 4 threads (from C0's database)
+     - Design repairs
 
 Runs C0-0 to C0-2 are revision C0 (``make c0-gds``, variant c0): C0-0 is B0's
 RTL laid out with C0's flow as a control, C0-1 carries C0's clock gates and
@@ -313,6 +353,12 @@ final DEF equals G-6's byte for byte, and ``slewtrial_on`` with the case
 analysis of ``scan_en`` lifted and no by-name list (setup +19.2 ps, hold
 +10.1 ps in the flow's final report, no router violation). Their layouts
 were not kept.
+
+Runs 13, G-7 and C0-3 are A0, the grade and C0 synthesized and laid out
+again from the mended RTL (record Design repairs), each with the released
+pins and the routed ECO stage, and C1-2 is C1's change script on C0-3.
+All three ran on 8 threads, G-7 and C0-3 side by side. The layouts of release 1.3
+(runs 12, B0-2, G-6, C0-2) are built by the commits of record Releases.
 
 The layout that each release took of each level is listed in record
 Releases.
