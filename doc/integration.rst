@@ -210,7 +210,11 @@ Release 1.0).
        have no layout in the kit and are left as their abstracts.
    * - ``nse_engine.lef``
      - The abstract: outline, the 433 signal pins by edge, ``VDD`` and ``VSS``,
-       and obstructions over the occupied layers.
+       and obstructions over the whole die on the implants and M1 to M9,
+       except on M7, where a corridor of 0.096 um (the track's width and the
+       M7 spacing on each side) around every reserved track stays open from
+       die edge to die edge. Pins lie under the obstructions. Each level's
+       hand-off checks the written obstructions against the reservation.
    * - ``nse_engine_slow.lib``, ``nse_engine_fast.lib``
      - Timing models of the functional mode at the slow (SS) and fast (FF)
        corners, each written in a session of its own from the functional
@@ -380,7 +384,7 @@ A top that carries the grade takes its port timing from the grade's own
 models: the port budgets are the same as A0's, but the block's internal
 delays behind the ports are its own. Since the pins, outline, grid and
 supply pins are A0's, the grade's abstract equals A0's byte for byte
-(compared on the views of release 1.2's run), and drops into A0's place.
+(compared on the views of layouts 13 and G-7), and drops into A0's place.
 
 Revision C0
 ===========
