@@ -1,5 +1,5 @@
 // every register of nse_lane outside its contexts, radius controller,
-// distance unit and stack, 419 bits
+// distance unit and stack, 422 bits
 `define LANE_STATE(lane) { \
   lane.req_valid_q, lane.req_kind_q, lane.req_addr_q, lane.req_owned_q, lane.context_1, \
   lane.valid_2, lane.kind_2, lane.context_2, \
@@ -9,12 +9,12 @@
   lane.valid_5, lane.kind_5, lane.context_5, lane.payload_5, \
   lane.valid_6, lane.kind_6, lane.context_6, lane.payload_6, \
   lane.valid_7, lane.kind_7, lane.context_7, lane.payload_7, \
-  lane.refill_pending, lane.refill_context, lane.credits, lane.conflict_q, \
+  lane.refill_pending, lane.refill_context, lane.credits, lane.conflict_q, lane.summary_last, \
   lane.res_valid_q, lane.res_data_q, lane.ctx_done_q, lane.query_done_q, \
   lane.cap_q, lane.error_bound_q, lane.error_overflow_q, \
   lane.u_issue.node_mask, lane.u_issue.particle_mask, lane.u_issue.other_mask}
 
-`define LANE_STATE_BITS 419
+`define LANE_STATE_BITS 422
 
 // what the lane reads from its contexts
 `define LANE_CONTEXT_OUTPUTS(lane) { \
