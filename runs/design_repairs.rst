@@ -226,7 +226,7 @@ release 1.3's.
        processes. It wrote no report and no row of the run table. IR drop
        in its logs: 2.29% on VDD, 2.02% on VSS. The remaining checks ran as
        ``--only drc,mutants,gatesim,faults,goals`` on 2 threads from 04:09;
-       it had reported no check when it was stopped for the session's end.
+       gatesim passed in it before it was stopped for the session's end.
    * - B0
      - 0268063
      - Whole run on 4 threads, started 03:47: lock, placement, design, size,
