@@ -43,14 +43,15 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff/early
 
-# continuous integration, in four lanes: function checks and the survivor proofs, beside synthesis through global
+# continuous integration, in four lanes: function checks, the survivor proofs and
+# the service-order proofs, beside synthesis through global
 # placement, equivalence of the synthesized netlist, constraints on the placed
 # layout, the floorplan targets, the B0 patches applied to a copy, the speed
 # grade 1066 synthesized and placed with its constraints on the placed layout,
 # and the self-tests of the small scripts (excerpts, bump offsets, GDS dates,
 # power breakdown, clock activity, idle toggles, Liberty ports and the
 # abstract's obstructions)
-CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry
+CI_FUNCTION_STEPS ?= signoff-function check-survivors check-counter-carry check-service-order
 CI_LAYOUT_STEPS ?= synth equiv place check-floorplan signoff-early b0-tree g1066-synth g1066-place g1066-signoff-early check-excerpt check-bump-offsets \
 	check-gds-stamps check-power-breakdown check-clock-activity check-bus-idle-toggles check-lib-ports check-lef-obstructions
 # revision C0: its gates proven against B0, the lockstep simulation of both

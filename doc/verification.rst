@@ -307,6 +307,21 @@ A node step of the context left in the last pipeline stage at power-up is the
 one case that the chain does not cover in full, and the record Proofs of
 mutants 26 and 29 gives the argument for it.
 
+Service-order proofs
+====================
+
+``make check-service-order`` proves by k-induction that, while a context
+requests the radius controller or a summary and is not taken, no other context
+of its lane is taken twice, so at most seven takes go to other contexts. The
+proofs run on ``nse_radius`` with free inputs and on the whole lane with
+``summary_request`` cut free, so they hold for requests that rise and drop in
+any cycle. A core reset returns the pointer to context 7 and starts the count
+again. The proofs bound the order of takes and not the cycles of a wait, which
+depend on how long the controller is busy with each context and, for
+summaries, on credits and neighbor beats, so the wait bounds of the
+backpressure run remain a simulation check. Each proof must also fail with a
+counterexample on a copy of its module with the lowest-first choice.
+
 Checks seen to fail
 ===================
 
