@@ -6,7 +6,7 @@ nse_engine,bench_radius_clustered_minus20_cycles_per_query,571.6
 nse_engine,bench_radius_clustered_minus20_restarts_per_query,3
 nse_engine,bench_radius_clustered_minus3_cycles_per_query,1007.2
 nse_engine,bench_radius_clustered_minus3_restarts_per_query,5.19
-nse_engine,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine,bench_radius_clustered_plus20_cycles_per_query,705.4
 nse_engine,bench_radius_clustered_plus20_restarts_per_query,5.12
 nse_engine,bench_radius_clustered_plus3_cycles_per_query,604.7
 nse_engine,bench_radius_clustered_plus3_restarts_per_query,3.75
@@ -16,7 +16,7 @@ nse_engine,bench_radius_uniform_minus20_cycles_per_query,515.9
 nse_engine,bench_radius_uniform_minus20_restarts_per_query,3
 nse_engine,bench_radius_uniform_minus3_cycles_per_query,939.4
 nse_engine,bench_radius_uniform_minus3_restarts_per_query,3.12
-nse_engine,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine,bench_radius_uniform_plus20_cycles_per_query,692.9
 nse_engine,bench_radius_uniform_plus20_restarts_per_query,4.44
 nse_engine,bench_radius_uniform_plus3_cycles_per_query,499.4
 nse_engine,bench_radius_uniform_plus3_restarts_per_query,3.56
@@ -26,20 +26,20 @@ nse_engine,bench_tests_per_query,824.6
 nse_engine,bench_window_end_ns,22252.4
 nse_engine,bench_window_start_ns,7198.4
 nse_engine,bench_workload_tests_per_query,812
-nse_engine,cell_area_um2,11488.9
+nse_engine,cell_area_um2,11454.9
 nse_engine,core_area_um2,43110
 nse_engine,cycles_per_query_at_800_tests,205.19
 nse_engine,die_area_um2,44945.3
 nse_engine,excepted_endpoints,656
 nse_engine,exceptions,20
-nse_engine,hold_slack_ns,0.009542
+nse_engine,hold_slack_ns,0.010101
 nse_engine,max_delays_ns,1.1111
 nse_engine,period_ns,1.1111
-nse_engine,power_mw,100.153
-nse_engine,setup_slack_ns,0.058776
-nse_engine,synth_cells,66697
-nse_engine,timed_endpoints,62772
-nse_engine,wire_length_um,557077
+nse_engine,power_mw,99.8457
+nse_engine,setup_slack_ns,0.045332
+nse_engine,synth_cells,66117
+nse_engine,timed_endpoints,62868
+nse_engine,wire_length_um,542938
 nse_engine_1066,bench_cycles_per_800_tests,205.7
 nse_engine_1066,bench_cycles_per_query,212.1
 nse_engine_1066,bench_issue_efficiency,0.972
