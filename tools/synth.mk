@@ -64,6 +64,10 @@ equiv: $(SYNTH_DIR)/nse_engine.v
 EQUIV_FINAL_NETLIST ?= build/flow/results/asap7/nse_engine/base/6_final.v
 EQUIV_FINAL_RTL ?= $(SYNTH_RTL)
 EQUIV_FINAL_DIR ?= $(SYNTH_DIR)/equiv_final
+# registers that a metal change put into spare flip-flops, named after the RTL
+# registers they hold (a table of D nets and registers), so that the checker
+# pairs them by name
+EQUIV_FINAL_REGISTERS ?=
 
 .PHONY: equiv-final
 equiv-final:
@@ -76,6 +80,8 @@ equiv-final:
 	perl -0pe 's/,\s*scan_out\);/);/; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
 		$(EQUIV_FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/nse_engine.v
 	! grep -q '^ output \[7:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/nse_engine.v
+	$(if $(EQUIV_FINAL_REGISTERS),$(PYTHON) scripts/rename_registers.py $(EQUIV_FINAL_REGISTERS) \
+		$(EQUIV_FINAL_DIR)/in/nse_engine.v $(EQUIV_FINAL_DIR)/in/nse_engine.v)
 	sed -e "s|@LIBS@|$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBS)))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		-e "/^hints:/d" tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1; \
