@@ -57,7 +57,8 @@ b0-synth: $(B0_TREE)/design.json
 .PHONY: b0-equiv
 b0-equiv: $(B0_TREE)/design.json
 	@if $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(B0_RESULTS)/6_final.v \
-		EQUIV_FINAL_RTL="$$(echo $(B0_TREE)/rtl/*.v)" EQUIV_FINAL_DIR=$(BUILD)/b0/equiv > $(BUILD)/b0/equiv.log 2>&1; then \
+		EQUIV_FINAL_RTL="$$(echo $(B0_TREE)/rtl/*.v)" EQUIV_FINAL_DIR=$(BUILD)/b0/equiv \
+		EQUIV_FINAL_REGISTERS=flow/b0_spare_registers.txt > $(BUILD)/b0/equiv.log 2>&1; then \
 		echo "PASS b0 equivalence: the routed netlist equals B0's RTL (log $(BUILD)/b0/equiv.log)"; \
 	else \
 		echo "FAIL b0 equivalence: the routed netlist is not proven equal to B0's RTL (log $(BUILD)/b0/equiv.log)"; exit 1; \
