@@ -47,7 +47,7 @@ nse_engine_1066,bench_radius_clustered_minus20_cycles_per_query,571.6
 nse_engine_1066,bench_radius_clustered_minus20_restarts_per_query,3
 nse_engine_1066,bench_radius_clustered_minus3_cycles_per_query,1007.2
 nse_engine_1066,bench_radius_clustered_minus3_restarts_per_query,5.19
-nse_engine_1066,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine_1066,bench_radius_clustered_plus20_cycles_per_query,705.4
 nse_engine_1066,bench_radius_clustered_plus20_restarts_per_query,5.12
 nse_engine_1066,bench_radius_clustered_plus3_cycles_per_query,604.7
 nse_engine_1066,bench_radius_clustered_plus3_restarts_per_query,3.75
@@ -57,7 +57,7 @@ nse_engine_1066,bench_radius_uniform_minus20_cycles_per_query,515.9
 nse_engine_1066,bench_radius_uniform_minus20_restarts_per_query,3
 nse_engine_1066,bench_radius_uniform_minus3_cycles_per_query,939.4
 nse_engine_1066,bench_radius_uniform_minus3_restarts_per_query,3.12
-nse_engine_1066,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine_1066,bench_radius_uniform_plus20_cycles_per_query,692.9
 nse_engine_1066,bench_radius_uniform_plus20_restarts_per_query,4.44
 nse_engine_1066,bench_radius_uniform_plus3_cycles_per_query,499.4
 nse_engine_1066,bench_radius_uniform_plus3_restarts_per_query,3.56
@@ -67,20 +67,20 @@ nse_engine_1066,bench_tests_per_query,824.7
 nse_engine_1066,bench_window_end_ns,18748.4
 nse_engine_1066,bench_window_start_ns,6016.4
 nse_engine_1066,bench_workload_tests_per_query,812
-nse_engine_1066,cell_area_um2,11504.1
+nse_engine_1066,cell_area_um2,11558.9
 nse_engine_1066,core_area_um2,43110
 nse_engine_1066,cycles_per_query_at_800_tests,205.748
 nse_engine_1066,die_area_um2,44945.3
 nse_engine_1066,excepted_endpoints,658
 nse_engine_1066,exceptions,16
-nse_engine_1066,hold_slack_ns,0.009869
+nse_engine_1066,hold_slack_ns,0.009918
 nse_engine_1066,max_delays_ns,0.9375
 nse_engine_1066,period_ns,0.9375
-nse_engine_1066,power_mw,118.16
-nse_engine_1066,setup_slack_ns,0.025047
-nse_engine_1066,synth_cells,66324
-nse_engine_1066,timed_endpoints,62790
-nse_engine_1066,wire_length_um,539734
+nse_engine_1066,power_mw,118.378
+nse_engine_1066,setup_slack_ns,0.023782
+nse_engine_1066,synth_cells,66593
+nse_engine_1066,timed_endpoints,62890
+nse_engine_1066,wire_length_um,556102
 nse_engine_b0,bench_cycles_per_800_tests,205.7
 nse_engine_b0,bench_cycles_per_query,212.1
 nse_engine_b0,bench_issue_efficiency,0.972
