@@ -419,6 +419,17 @@ round. The core reset with the fabric clock stopped fails with the
 checks were not seen failing on their own, because a wrong rule shows first as
 a query lost or taken twice.
 
+B0's routed netlist is proven equal to B0's RTL by ``make b0-equiv``. The
+change script puts five of B0's registers (``late_accept``,
+``query_ready_late``, ``late_select``, ``late_written`` and
+``clears_waiting[2]``) into spare flip-flops, and the checker cannot pair
+them by behaviour, since no ``CONFIG`` write reaches them in its own
+simulation. ``flow/b0_spare_registers.txt`` names each by the net on its D
+pin, and the checker's copy of the netlist gives those flip-flops the
+registers' names. The renaming changes no connection: the same run reports a
+difference with fault threshold_one planted, and gives no answer with two
+names swapped in the table.
+
 Speed grade 1066
 ================
 

@@ -178,27 +178,65 @@ Own checks and hand-off
 On the new layouts ``make check`` (A0), ``make check-c0``, ``make
 check-g1066`` and ``make check-c1`` passed. Of ``make check-b0`` the spare
 count, the race check, scan shift, four-state reset, layout and the XOR
-against A0 passed; B0's equivalence with its RTL gave no answer (below).
+against A0 passed; B0's equivalence with its RTL first gave no answer and
+then passed once the registers in spare flops were named (below).
 ``make handoff-a0``, ``handoff-b0``, ``handoff-g1066``, ``handoff-c0`` and
 ``handoff-c1`` passed, each abstract with 1,276 of 1,276 M7 corridors open,
 and each level's constraints with the project's slack on every port path
 (1,694 for A0, 1,696 for B0, the grade and C0, 1,698 for C1).
 
+The lockstep of C0's RTL against C1-2's routed netlist (``make
+lockstep-c1-netlist``) was run again on run fabric_reset, seed 1, after the
+testbench's model of the late rule was mended. It passed (``BENCH PASS``,
+``LOCKSTEP PASS 180281 cycles compared``) in 640 s, so all four of its runs
+have now passed on C1-2.
+
+``make bump-offsets-a0``, ``bump-offsets-g1066`` and ``bump-offsets-c0``
+ranked the bump offsets again on layouts 13, G-7 and C0-3. Each gives the
+same worst case of each rail as on the released layouts (VDD at origin
+(46.860, 46.817) um with 12 pads, 99 feed points and a longest way of
+57.8 um; VSS at (44.160, 46.817) um with 15 pads, 108 feed points and
+55.8 um), which is where the sign-off runs judge IR drop. The other
+candidates of record IR drop at the bump offsets were not judged again by
+IR runs on the new layouts.
+
 B0's equivalence
 ================
 
-The project's equivalence of B0-3's routed netlist with B0's RTL ends with
-no answer (exit 2): the checker leaves ``late_accept``, ``query_ready_late``
-and ``clears_waiting[2]`` unpaired and asks for a reset to be named. Its
-simulation makes no ``CONFIG`` write, so ``late_select`` and
+The project's equivalence of B0-3's routed netlist with B0's RTL first ended
+with no answer (exit 2): the checker left ``late_accept``,
+``query_ready_late`` and ``clears_waiting[2]`` unpaired and asked for a reset
+to be named. Its simulation makes no ``CONFIG`` write, so ``late_select`` and
 ``late_written``, both in spare flops, stay 0 and cannot be told apart. Runs
-with both resets named gave no answer within 40 and 27 minutes. The same
-script without the mend proved equal to B0's RTL without it. A four-state
-lockstep of B0's RTL against B0-3's routed netlist matched on every output
-in runs late_accept, both_resets, core_reset and config (seed 1), and in
-fabric_reset up to the bench's own stop under its old model of the late
-rule; it ran before the bench's model was mended and was not run again.
-The check stays failing in ``make check-b0`` until a proof is found.
+with both resets named were stopped without an answer after 40, 27 and 10
+minutes. A stand-in with the open tools (an event model of both clocks, a reset phase,
+signal correspondence and ``dprove``) on B0-3 against B0's synthesized
+netlist gave no answer after 20 frames either, and was not kept.
+
+The step that closed it names the five registers of B0's spare flops. The
+change script names the net on each one's D pin, and
+``flow/b0_spare_registers.txt`` pairs those nets with the RTL registers
+(``late_accept``, ``query_ready_late``, ``late_select``, ``late_written`` and
+``clears_waiting[2]``). ``scripts/rename_registers.py`` renames the five
+flip-flops in the checker's copy of the netlist, which changes no
+connection. With it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Candidate
+     - Result
+   * - B0-3's routed netlist
+     - equivalent (exit 0), 49 s with ``make b0-equiv``
+   * - the same with fault threshold_one planted
+     - not equivalent (exit 1)
+   * - the same with ``late_select`` and ``late_written`` swapped in the
+       table
+     - no answer (exit 2)
+
+B0's synthesized netlist was also proved equal to B0's RTL (exit 0) by the
+same checker.
 
 Sign-off runs
 =============
