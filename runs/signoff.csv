@@ -88,7 +88,7 @@ nse_engine_b0,bench_radius_clustered_minus20_cycles_per_query,571.6
 nse_engine_b0,bench_radius_clustered_minus20_restarts_per_query,3
 nse_engine_b0,bench_radius_clustered_minus3_cycles_per_query,1007.2
 nse_engine_b0,bench_radius_clustered_minus3_restarts_per_query,5.19
-nse_engine_b0,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine_b0,bench_radius_clustered_plus20_cycles_per_query,705.4
 nse_engine_b0,bench_radius_clustered_plus20_restarts_per_query,5.12
 nse_engine_b0,bench_radius_clustered_plus3_cycles_per_query,604.7
 nse_engine_b0,bench_radius_clustered_plus3_restarts_per_query,3.75
@@ -98,7 +98,7 @@ nse_engine_b0,bench_radius_uniform_minus20_cycles_per_query,515.9
 nse_engine_b0,bench_radius_uniform_minus20_restarts_per_query,3
 nse_engine_b0,bench_radius_uniform_minus3_cycles_per_query,939.4
 nse_engine_b0,bench_radius_uniform_minus3_restarts_per_query,3.12
-nse_engine_b0,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine_b0,bench_radius_uniform_plus20_cycles_per_query,692.9
 nse_engine_b0,bench_radius_uniform_plus20_restarts_per_query,4.44
 nse_engine_b0,bench_radius_uniform_plus3_cycles_per_query,499.4
 nse_engine_b0,bench_radius_uniform_plus3_restarts_per_query,3.56
@@ -108,20 +108,20 @@ nse_engine_b0,bench_tests_per_query,824.7
 nse_engine_b0,bench_window_end_ns,22224.4
 nse_engine_b0,bench_window_start_ns,7130.4
 nse_engine_b0,bench_workload_tests_per_query,812
-nse_engine_b0,cell_area_um2,11488.9
+nse_engine_b0,cell_area_um2,11454.9
 nse_engine_b0,core_area_um2,43110
 nse_engine_b0,cycles_per_query_at_800_tests,205.748
 nse_engine_b0,die_area_um2,44945.3
 nse_engine_b0,excepted_endpoints,658
 nse_engine_b0,exceptions,22
-nse_engine_b0,hold_slack_ns,0.009542
+nse_engine_b0,hold_slack_ns,0.00968
 nse_engine_b0,max_delays_ns,1.1111
 nse_engine_b0,period_ns,1.1111
-nse_engine_b0,power_mw,100.142
-nse_engine_b0,setup_slack_ns,0.058776
-nse_engine_b0,synth_cells,65569
-nse_engine_b0,timed_endpoints,62782
-nse_engine_b0,wire_length_um,557653
+nse_engine_b0,power_mw,99.8368
+nse_engine_b0,setup_slack_ns,0.040012
+nse_engine_b0,synth_cells,66106
+nse_engine_b0,timed_endpoints,62880
+nse_engine_b0,wire_length_um,543533
 nse_engine_c0,bench_cycles_per_800_tests,205.7
 nse_engine_c0,bench_cycles_per_query,212.1
 nse_engine_c0,bench_issue_efficiency,0.972
