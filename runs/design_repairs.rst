@@ -238,13 +238,74 @@ connection. With it:
 B0's synthesized netlist was also proved equal to B0's RTL (exit 0) by the
 same checker.
 
-Sign-off runs
-=============
+Recording runs
+==============
 
-Each run below ran in a clone of the commit named, beside the locked
-specification folder, on the layouts above, with ``--record``. None ended,
-so no row of ``runs/signoff.csv`` was written, and the rows there are still
-release 1.3's.
+The runs below each ran in a clone of the commit named, beside the locked
+specification folder, with the layouts of this record copied into the
+clone's build folder, with ``--record``. Two to four ran at once, the later
+ones each with a watchdog that paused the run while the machine had less than
+5 to 7 GB free (B0's second run was paused once, for two minutes). Their figures
+are the rows of ``runs/signoff.csv`` and the first targets table of the
+README, and excerpts of their logs are in ``runs/excerpts``
+(``record_*.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 54
+
+   * - Level
+     - Commit
+     - Started
+     - Length
+     - Result
+   * - A0 (13)
+     - 31b6450
+     - 06:24
+     - 72 min, 7 threads
+     - SIGNOFF PASS, 29 checks; setup +45.3 ps, hold +10.1 ps, IR drop
+       2.29% and 2.02%, power 99.85 mW; peak 19.2 GB
+   * - B0 (B0-3)
+     - 31b6450
+     - 06:24
+     - 134 min, 7 threads
+     - SIGNOFF FAIL: 29 checks passed and faults failed, since its fault
+       threshold_one is caught by ``make b0-equiv``, which then gave no
+       answer on the clean design. Setup +40.0 ps, hold +9.7 ps.
+   * - B0 (B0-3)
+     - fb13b5b
+     - 09:30
+     - 143 min, 5 threads
+     - SIGNOFF PASS, 30 checks, faults 3 of 3 with ``make b0-equiv``
+       proving the clean netlist; setup +40.0 ps, hold +9.7 ps, IR drop
+       2.29% and 2.02%, power 99.84 mW; peak 17.7 GB
+   * - Grade (G-7)
+     - 31b6450
+     - 07:47
+     - 108 min, 7 threads
+     - SIGNOFF PASS, 29 checks; setup +23.8 ps at 937.5 ps, hold +9.9 ps,
+       IR drop 2.08% and 1.86%, power 118.38 mW; peak 19.4 GB
+   * - C0 (C0-3)
+     - 31b6450
+     - 08:28
+     - 123 min, 5 threads
+     - SIGNOFF PASS, 29 checks; setup +39.7 ps, hold +9.6 ps, IR drop 2.23%
+       and 1.98%, power 96.85 mW (16.60 mW less the fixed macro part, goal
+       at most 16.9; macros 81.21 mW, goal at least 80.25); peak 18.1 GB
+   * - C1 (C1-2)
+     - 31b6450
+     - 08:40
+     - not ended
+     - 24 checks passed by 11:56 (among them lock, frozen, lvs, equiv,
+       slack, corners, bench, power, ir, rtl and macros) and none failed;
+       the run had not ended when this record was written, and the run
+       table keeps layout C1-1's rows for C1.
+
+Earlier runs
+============
+
+The runs below, of the previous session, were stopped or killed before they
+ended and wrote no row of the run table.
 
 .. list-table::
    :header-rows: 1
