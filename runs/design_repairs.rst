@@ -295,11 +295,10 @@ README, and excerpts of their logs are in ``runs/excerpts``
    * - C1 (C1-2)
      - 31b6450
      - 08:40
-     - not ended
-     - 24 checks passed by 11:56 (among them lock, frozen, lvs, equiv,
-       slack, corners, bench, power, ir, rtl and macros) and none failed;
-       the run had not ended when this record was written, and the run
-       table keeps layout C1-1's rows for C1.
+     - 220 min, 5 threads
+     - SIGNOFF PASS, 30 checks; setup +33.7 ps, hold +9.6 ps, IR drop 2.23%
+       and 1.98%, power 96.85 mW (16.60 mW less the fixed macro part);
+       peak 17.0 GB
 
 Earlier runs
 ============

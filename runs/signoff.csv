@@ -171,7 +171,7 @@ nse_engine_c1,bench_radius_clustered_minus20_cycles_per_query,571.6
 nse_engine_c1,bench_radius_clustered_minus20_restarts_per_query,3
 nse_engine_c1,bench_radius_clustered_minus3_cycles_per_query,1007.2
 nse_engine_c1,bench_radius_clustered_minus3_restarts_per_query,5.19
-nse_engine_c1,bench_radius_clustered_plus20_cycles_per_query,698.1
+nse_engine_c1,bench_radius_clustered_plus20_cycles_per_query,705.4
 nse_engine_c1,bench_radius_clustered_plus20_restarts_per_query,5.12
 nse_engine_c1,bench_radius_clustered_plus3_cycles_per_query,604.7
 nse_engine_c1,bench_radius_clustered_plus3_restarts_per_query,3.75
@@ -181,7 +181,7 @@ nse_engine_c1,bench_radius_uniform_minus20_cycles_per_query,515.9
 nse_engine_c1,bench_radius_uniform_minus20_restarts_per_query,3
 nse_engine_c1,bench_radius_uniform_minus3_cycles_per_query,939.4
 nse_engine_c1,bench_radius_uniform_minus3_restarts_per_query,3.12
-nse_engine_c1,bench_radius_uniform_plus20_cycles_per_query,694.9
+nse_engine_c1,bench_radius_uniform_plus20_cycles_per_query,692.9
 nse_engine_c1,bench_radius_uniform_plus20_restarts_per_query,4.44
 nse_engine_c1,bench_radius_uniform_plus3_cycles_per_query,499.4
 nse_engine_c1,bench_radius_uniform_plus3_restarts_per_query,3.56
@@ -191,18 +191,18 @@ nse_engine_c1,bench_tests_per_query,824.7
 nse_engine_c1,bench_window_end_ns,22224.4
 nse_engine_c1,bench_window_start_ns,7130.4
 nse_engine_c1,bench_workload_tests_per_query,812
-nse_engine_c1,cell_area_um2,11511.2
+nse_engine_c1,cell_area_um2,11563.8
 nse_engine_c1,core_area_um2,43110
 nse_engine_c1,cycles_per_query_at_800_tests,205.748
 nse_engine_c1,die_area_um2,44945.3
 nse_engine_c1,excepted_endpoints,658
 nse_engine_c1,exceptions,22
-nse_engine_c1,hold_slack_ns,0.00972
+nse_engine_c1,hold_slack_ns,0.009594
 nse_engine_c1,max_delays_ns,1.1111
 nse_engine_c1,period_ns,1.1111
-nse_engine_c1,power_less_macro_fixed_mw,16.1104
-nse_engine_c1,power_mw,96.3614
-nse_engine_c1,setup_slack_ns,0.036938
-nse_engine_c1,synth_cells,65808
-nse_engine_c1,timed_endpoints,63180
-nse_engine_c1,wire_length_um,540117
+nse_engine_c1,power_less_macro_fixed_mw,16.5959
+nse_engine_c1,power_mw,96.8469
+nse_engine_c1,setup_slack_ns,0.03367
+nse_engine_c1,synth_cells,66005
+nse_engine_c1,timed_endpoints,63280
+nse_engine_c1,wire_length_um,573575
